@@ -1,0 +1,539 @@
+=====================================
+Cromerel-SAP Design Specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Cromerel-SAP is the split-aperture bottom-detection processor of a
+four-sector multibeam sonar receive ASIC, built on IHP SG13G2. Each of four
+identical sector partitions (``sap_sector``, instances ``u_sector0`` to
+``u_sector3``) takes one sector's element data, forms 64 beam pairs per
+snapshot, gates each beam's bottom echo and fits the time at which the phase
+difference between the two half-aperture beams crosses zero. The top
+(``sap_top``) collects the 256 soundings of a ping into one of two sounding
+stores, flags the weaker of each pair of overlapping edge beams and sends the
+ping on a 64-bit AXI4-Stream. A 32-bit request/acknowledge register port
+configures the design.
+
+The series store of each partition, which holds the last 32 samples of every
+beam, is built from two 1024x64 SRAM macros. The 2048x64 macro of the earlier
+architecture is withdrawn from the memory release and appears nowhere in the
+design. The build prepares run-time memory views without it, and its instance
+count is reported at every level.
+
+The ports, registers and ordering rules seen from outside are given in the
+Cromerel-SAP Interface Specification. This document gives the function, the
+arithmetic, the schedule and the physical plan.
+
+Numbers and arithmetic
+======================
+
+All sample values are two's complement. ``>>>`` is an arithmetic shift right
+(floor division by a power of two). ``sat16(v)`` clamps v to -32768 to 32767.
+``wrap16(v)`` reduces v modulo 65536 into -32768 to 32767. Phases are 16-bit
+fractions of a turn (65536 is 2 pi). Nothing in the datapath rounds except
+where a rule below says so.
+
+Clocks, modes and resets
+========================
+
+Clocks
+------
+
+The design has two asynchronous clocks, each defined on its own port.
+
+=============== ========== ================= ================ ============
+Clock           Port       Functional        Scan shift       Uncertainty
+=============== ========== ================= ================ ============
+core clock      core_clk   102.4 MHz         25 MHz           0.35 ns setup, 0.05 ns hold
+register clock  reg_clk    25 MHz            25 MHz           1.0 ns setup, 0.05 ns hold
+=============== ========== ================= ================ ============
+
+The sample period of 25 us is 2,560 core periods, so one snapshot of 32
+element pairs arrives in 2,560 core cycles. Only the top's register-port front
+end runs on ``reg_clk``. Each partition runs on ``core_clk`` alone.
+
+Modes
+-----
+
+In ``func`` both clocks run at their functional rates with ``scan_en`` and
+``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz, ``scan_en`` and
+``test_mode`` are 1, and only shift paths are timed. Every flip-flop is a scan
+flip-flop. A chain holds flip-flops of one clock only and at most 600 of them.
+Clock gates are ``sg13g2_slgcp_1`` cells inside the wrapper
+``sap_clock_gate``, with the test enable driven by ``scan_en``.
+
+Resets
+------
+
+Each clock domain has one active-low reset, asserted asynchronously and
+released synchronously by a two-flop synchronizer inside the wrapper
+``sap_reset_sync``. ``core_rst_n`` resets the core domain of the top and,
+through its own synchronizer inside each partition, every partition.
+``reg_rst_n`` resets the register-port front end only. In ``test_mode`` each
+synchronizer output is taken from the reset port, so that scan controls every
+reset. No port accepts a transfer while the logic behind it is in reset.
+
+========== ================================ =========================================
+Reset      Minimum length                   Reason
+========== ================================ =========================================
+core_rst_n 40 core_clk cycles (391 ns)      a request already acknowledged by the core
+                                            is seen withdrawn by the core before release
+reg_rst_n  32 reg_clk cycles (1.28 us)      the longest configuration access (at most
+                                            64 core cycles) and both synchronizer
+                                            delays end inside the reset
+========== ================================ =========================================
+
+A reset of ``core_rst_n`` alone clears every partition and the top's core
+domain: the element counters, snapshot buffers' state, gate-valid flops,
+search queues, sounding stores' state, counters and registers. Strobes are
+then ignored until software sets ``CONTROL.strobe_enable``, which it must do
+between pings so that all four sectors count the same physical ping as ping 0.
+A register access whose request the front end still holds is performed after
+the reset ends, possibly a second time, and is acknowledged once.
+
+A reset of ``reg_rst_n`` alone clears the front end's request, acknowledge and
+state, but not its held address, data and write flag. The access in flight may
+or may not complete in the core and gets no ``reg_ack``. After release the
+front end raises no request until it has seen the synchronized core
+acknowledge low. Because ``reg_rst_n`` lasts at least 32 register cycles, the
+core has then finished any access it had started.
+
+Clock, resets, ``scan_en``, ``test_mode`` and the scan ports are buffered,
+never registered, on their way from the top's pins to the partitions.
+
+Partition sap_sector
+====================
+
+Units and data flow
+-------------------
+
+Data flows from the sector port on the south edge to the sounding port on the
+north edge through five units.
+
+=========================== ====================== ==================================================
+Unit                        Module                 Function
+=========================== ====================== ==================================================
+snapshot buffer             sap_snapshot_buffer    input delay, element count, 64x64 SRAM holding two snapshots
+weight generator            sap_weight_gen         phase accumulation, sine/cosine table, shading registers
+MAC lanes                   sap_mac_lane           one complex multiply-accumulate lane per half-aperture
+amplitude detector          sap_detector           amplitude, bottom-echo gate, gate-valid flops, search queue
+zero-phase-crossing search  sap_zpc_search         series store read path, cross product, phase, fit
+=========================== ====================== ==================================================
+
+The partition also contains the series store (``sap_series_store``, two
+1024x64 banks), the beam table (``sap_beam_table``, one 256x32 SRAM and its
+arbiter), the configuration port and registers (``sap_sector_config``) and the
+sounding output register.
+
+Sector input and ping start
+---------------------------
+
+The sector port carries one element pair per accepted beat
+(``sec_valid`` and ``sec_ready`` both 1 on a rising ``core_clk`` edge).
+
+=============== ====== ======================================
+Field           Bits   Meaning
+=============== ====== ======================================
+a_i             15:0   element of half-aperture A, in phase
+a_q             31:16  element of half-aperture A, quadrature
+b_i             47:32  element of half-aperture B, in phase
+b_q             63:48  element of half-aperture B, quadrature
+=============== ====== ======================================
+
+A ping of sector s starts at a strobe on ``txs_strobe[s]`` at the top, which
+is a cycle in which the pin is sampled 1 after being sampled 0. The first beat
+accepted at the sector port in or after that cycle is element 0 of snapshot 0
+of the ping. The element index then counts accepted beats modulo 32, and each
+32nd beat completes a snapshot.
+
+The strobe reaches the partition exactly ``STROBE_LATENCY`` = 4 cycles after
+the top samples its pin, with its ping number on ``txs_ping``. The partition
+delays every accepted beat, with its data, by the same 4 cycles before the
+element counter. The strobe and the delayed beats therefore meet in the order
+in which the top's pins saw them. Beats accepted before the first strobe after
+reset are discarded. A strobe discards the elements of an unfinished snapshot.
+
+Snapshot buffer
+---------------
+
+The 64x64 snapshot RAM holds two snapshots, one in each half (address bit 5).
+A snapshot is complete when its 32 element pairs are written, and it is then
+beamformed from its half while the next snapshot fills the other half. Each
+half carries a tag: the ping number, the snapshot index within the ping
+(``sidx``, 0 to 255, saturating) and whether it is snapshot 0 of its ping.
+``sec_ready`` is low only when no half is free for the next element, allowing
+for the beats in the delay line, and while the partition is in reset. A write
+of an arriving element pair has priority over the lanes' read of the
+single-port RAM, and the lanes stall for that cycle.
+
+Weight generator
+----------------
+
+For beam b (0 to 63) and element n (0 to 31) the weight generator forms
+
+.. code-block:: text
+
+   step    = beam table word b, bits 15:0               (unsigned)
+   phase   = (n * step) mod 65536
+   p       = phase >> 8                                  (8 bits)
+   q       = p[7:6],  r = p[5:0]
+   sin, cos from the table T[i] = round(32767 * sin(pi/2 * i/64)), i = 0..64:
+     q = 0:  sin =  T[r],      cos =  T[64-r]
+     q = 1:  sin =  T[64-r],   cos = -T[r]
+     q = 2:  sin = -T[r],      cos = -T[64-r]
+     q = 3:  sin = -T[64-r],   cos =  T[r]
+   w_re    = (shade[n] * cos)  >>> 16
+   w_im    = (shade[n] * -sin) >>> 16
+
+``shade[n]`` is the unsigned 16-bit register ``SHADE[n]``. The 32 shadings are
+registers in the weight generator, so the beam table needs only three accesses
+in each 32-cycle beam slot. The same weight serves both half-apertures,
+because each half's beam is formed about its own phase centre.
+
+MAC lanes
+---------
+
+Lane A takes x = (a_i, a_q) and lane B takes x = (b_i, b_q) of each element.
+For each beam each lane computes
+
+.. code-block:: text
+
+   p_re   = x_i * w_re - x_q * w_im
+   p_im   = x_i * w_im + x_q * w_re
+   acc    = sum over n = 0..31 of p            (38-bit)
+   beam_i = sat16(acc_re >>> 20),  beam_q = sat16(acc_im >>> 20)
+
+Beams are formed in order 0 to 63. With ``LANES`` = 1 a snapshot takes 2,048
+read cycles plus at most 32 stall cycles of its 2,560. ``LANES`` = 2 forms two
+beams from each read and halves that. ``LANES`` is set from the first
+synthesis, as recorded in the run records.
+
+The finished beam pair ``{B_q, B_i, A_q, A_i}`` (64 bits, same field order as
+the sector port) goes to the detector and is written into the series store at
+slot ``slot`` of its beam. ``slot`` is the number of snapshots beamformed since
+reset, modulo 32. It runs on across strobes.
+
+Amplitude detector
+------------------
+
+For each beam pair the detector forms the full-aperture amplitude
+
+.. code-block:: text
+
+   amp = |A_i + B_i| + |A_q + B_q|          (18 bits, unsigned)
+
+and runs the beam's gate with the registers ``DET_ON``, ``DET_OFF``,
+``DET_BLANK`` and ``WINDOW``. The window length W is ``WINDOW``, or 256 when
+``WINDOW`` is 0. For each ping a beam's gate is IDLE, OPEN or CLOSED. For the
+beam pair of beam b in snapshot ``sidx`` < W:
+
+==================== ============================================ ==================================
+State                Condition                                    Action
+==================== ============================================ ==================================
+IDLE                 sidx >= DET_BLANK and amp >= DET_ON          OPEN, t0 = sidx, slot0 = slot, len = 1
+OPEN                 amp < DET_OFF                                CLOSED, queue a detected entry
+OPEN                 otherwise                                    len + 1; at len = 24 CLOSED, queue
+CLOSED               any                                          none
+==================== ============================================ ==================================
+
+After that step, in the snapshot ``sidx`` = W - 1, an OPEN gate is CLOSED and
+queued with the truncation flag, and an IDLE beam is queued as no detection.
+Snapshots with ``sidx`` >= W are beamformed and stored but do not reach the
+gate.
+
+Snapshots pass the detector in order, each with its ping tag. When the first
+snapshot of a new ping reaches beam b while beam b of the old ping is not yet
+CLOSED, the old ping's entry is queued first (truncated if OPEN, no detection
+if IDLE). Old snapshots still in the buffer or the lanes when a strobe arrives
+are therefore finished under the old ping.
+
+Each beam has a gate-valid flop and a done flop. The gate-valid flop says that
+the beam's detector word in the beam table belongs to the current ping. Both
+are cleared by reset and when the beam passes into a new ping, so state left
+in the beam table by an earlier ping or by a reset is never used. A gate opens
+at most once per ping. Every ping therefore gives exactly 64 queue entries per
+sector, and none is given between reset and the first strobe.
+
+A queue entry holds the kind (detected or no detection), the truncation flag,
+the beam, the ping number, slot0, t0 and len. The search queue holds 64
+entries. The search drains an entry in at most 40 cycles and at most one entry
+is queued per beam slot, so the queue cannot overflow. A sticky status bit
+records an overflow, should one occur.
+
+Series store
+------------
+
+The series store holds the last 32 beam pairs of every beam. The bank is
+beam bit 5 (``u_series_bank0_ram`` holds beams 0 to 31,
+``u_series_bank1_ram`` beams 32 to 63) and the word address within the bank
+is ``{beam[4:0], slot}``. Each beam pair is written once, in its beam slot.
+Writes have priority over the search's reads, which then wait a cycle.
+
+A gate is at most 24 samples long, so a closed gate's samples stay in the
+store for at least 8 snapshots (20,480 cycles) after it closes, during which
+the search reads at most 64 x 24 = 1,536 words.
+
+The read reaches the cross-product register four cycles after its address
+register.
+
+======================== ==========================================================
+Edge after address reg.  Register
+======================== ==========================================================
+0                        address register, with the bank select
+1                        SRAM address latch (read access)
+2                        bank output register, one per bank, at its data pins
+3                        merge register, selected by the bank select delayed by two
+4                        cross-product register (four 32-bit partial products)
+======================== ==========================================================
+
+The 1024x64 macro's clock-to-output time is 7.27 to 7.58 ns at the slow
+corner. With 5% OCV, 0.35 ns of uncertainty and 0.32 ns of scan-flop setup
+about 1.1 ns remain for clock skew and wire, so each bank's output registers
+have no logic ahead of them and stand at the bank's pins, and each bank's
+clock pin and its 64 output registers hang on one clock-tree branch.
+
+Zero-phase-crossing search
+--------------------------
+
+The search takes entries from the queue in order. A no-detection entry gives
+its sounding at once. For a detected entry with len = L samples the search
+reads k = 0 .. L-1 from slot ``(slot0 + k) mod 32`` and computes, per sample,
+
+.. code-block:: text
+
+   c_re = A_i * B_i + A_q * B_q            (33-bit)
+   c_im = A_q * B_i - A_i * B_q            (33-bit)
+
+   n  = min(rsb(c_re), rsb(c_im), 17)      rsb: redundant sign bits of a 33-bit value
+   x0 = (c_re << n) >>> 17                 (16 bits)
+   y0 = (c_im << n) >>> 17
+
+   if x0 < 0:  x = -x0, y = -y0, z = 32768
+   else:       x =  x0, y =  y0, z = 0
+   for i = 0 .. 11:
+     if y >= 0:  x, y, z = x + (y >>> i), y - (x >>> i), z + atan[i]
+     else:       x, y, z = x - (y >>> i), y + (x >>> i), z - atan[i]
+   phi_k = wrap16(z)
+
+   atan = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5
+
+x and y are held in 20 bits, which never overflow. ``rsb`` of 0 and of -1 is
+32. The phases are unwrapped and fitted with a straight line by least
+squares:
+
+.. code-block:: text
+
+   u_0 = phi_0,   u_k = u_(k-1) + wrap16(phi_k - phi_(k-1))
+   Su  = sum u_k,  Sku = sum k * u_k
+   Sk  = L(L-1)/2,  Skk = (L-1)L(2L-1)/6
+   N   = Sk * Sku - Su * Skk
+   M   = L * Sku - Sk * Su
+
+The crossing of the fitted line with zero phase lies N/M samples after the
+gate's first sample. If M = 0 the fit fails. Otherwise
+
+.. code-block:: text
+
+   q = sign(N) * sign(M) * min(floor(|N| * 256 / |M|), 65535)
+   T = t0 * 256 + q
+
+and the fit fails if T < 0 or T > 65535. A good fit reports T, the crossing
+time in snapshots from the ping's start with 8 fractional bits. The fit quality
+rewards long and smooth phase ramps:
+
+.. code-block:: text
+
+   R       = sum over k = 2 .. L-1 of |wrap16(phi_k - 2 phi_(k-1) + phi_(k-2))|
+   quality = max(0, min(65535, 2048 * L - R))
+
+A failed fit, and a no-detection entry, report T = 0 and quality = 0.
+
+The reads of one entry issue on consecutive free cycles, and the fit of one
+entry overlaps the reads of the next. The divider gives one quotient bit per
+cycle.
+
+Soundings
+---------
+
+Each queue entry gives one sounding on the sounding port (``sdg_valid``,
+``sdg_ready``, ``sdg_data``), in queue order. The word is given in the
+Cromerel-SAP Interface Specification. A sector therefore delivers exactly 64
+soundings per ping, each with its beam and ping number.
+
+Configuration
+-------------
+
+The configuration port takes one request at a time. Beam table accesses wait
+for a cycle that the datapath leaves free, and every request completes within
+64 cycles. The address map is given in the Cromerel-SAP Interface
+Specification.
+
+Memories
+--------
+
+Each partition holds four SRAM macros and the top holds two. All are the kit's
+single-port macros behind the wrapper ``sap_sram_1p``, with BIST inputs tied
+inactive, ``A_DLY`` tied to 1 and ``A_BM`` tied high, because every write is a
+whole word.
+
+========== ========================= ================================== ==============================
+Level      Instance                  Macro                              Use
+========== ========================= ================================== ==============================
+sap_sector u_snapshot_ram            RM_IHPSG13_1P_64x64_c2_bm_bist     two snapshots of 32 element pairs
+sap_sector u_beam_table_ram          RM_IHPSG13_1P_256x32_c2_bm_bist    steering steps and detector state
+sap_sector u_series_bank0_ram        RM_IHPSG13_1P_1024x64_c2_bm_bist   series of beams 0 to 31
+sap_sector u_series_bank1_ram        RM_IHPSG13_1P_1024x64_c2_bm_bist   series of beams 32 to 63
+sap_top    u_sounding_store0_ram     RM_IHPSG13_1P_256x64_c2_bm_bist    soundings of even pings
+sap_top    u_sounding_store1_ram     RM_IHPSG13_1P_256x64_c2_bm_bist    soundings of odd pings
+========== ========================= ================================== ==============================
+
+The design holds 4 x 4 + 2 = 18 SRAMs and no RM_IHPSG13_1P_2048x64_c2_bm_bist.
+
+Top sap_top
+===========
+
+Units
+-----
+
+================================ ======================= ==============================================
+Unit                             Module                  Function
+================================ ======================= ==============================================
+register-port front end          sap_reg_frontend        four-phase port on reg_clk, held request fields
+register crossing                sap_reg_crossing        request and acknowledge synchronizers
+register file and distribution   sap_top_config          top registers, routing of accesses to sectors
+strobe pipeline                  sap_strobe_pipe         edge detection, ping numbering, 4-cycle delay
+sounding collection              sap_sounding_collect    arbitration of four sounding ports
+sounding stores                  sap_sounding_store      assembly by ping, sector and beam
+handover                         sap_handover            edge-beam comparison by fit quality
+formatter                        sap_stream_formatter    AXI4-Stream output with skid buffer
+================================ ======================= ==============================================
+
+Ping numbering and assembly
+---------------------------
+
+The top numbers the strobes of each sector from 0 after ``CONTROL.strobe_enable``
+is set, modulo 16, and ping k is the k-th strobe of every sector. Soundings are
+assembled by ping number, sector and beam at store address
+``sector * 64 + beam``.
+
+The top tracks the oldest ping still being assembled, k, and accepts
+soundings of pings k and k+1. The store for a ping is chosen when its first
+sounding arrives. It is store ``ping mod 2`` unless that store is still
+streaming or holds a complete ping not yet sent, in which case every sounding
+of the ping is discarded and the ping is counted once in ``DROPPED``. The
+partitions are therefore never stalled by the stream. A sounding whose ping
+number is neither k nor k+1 is discarded and counted in ``DISCARDED``. Ping k
+is finished when 256 of its soundings have arrived, whether stored or
+discarded, and k then advances.
+
+Handover
+--------
+
+Beam 63 of sector s overlaps beam 0 of sector s+1, for s = 0 to 2. Once all
+256 soundings of a ping are stored, each of the three pairs is compared by
+fit quality and the sounding with the lower quality gets the handover flag. On
+equal quality the flag goes to beam 0 of sector s+1.
+
+Stream
+------
+
+The formatter sends the 256 soundings of a complete ping in address order
+(sector 0 beam 0 first) on ``snd_tdata``, with ``snd_tlast`` on the last, and
+sets the sector and handover fields. Complete pings are sent in ping order.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge port on ``reg_clk``.
+The front end holds the access's address, data and write flag in registers
+without reset and raises a request to the core through a two-flop
+synchronizer. The core performs the access and raises its acknowledge with the
+read data held, which returns through a two-flop synchronizer. With
+``reg_addr[11]`` at 0 the access goes to sector ``reg_addr[10:9]`` at
+configuration address ``reg_addr[8:0]``, through register stages along the
+route. With ``reg_addr[11]`` at 1 it goes to the top's registers.
+
+Timing budgets
+==============
+
+All targets hold at the slow corner (1.08 V, 125 C) with 5% OCV, and hold also
+at the fast corner. Port delays count from the mean clock arrival at the
+registers.
+
+============== ======== =========== ============ ======================================
+Ports          Clock    Input delay Output delay Note
+============== ======== =========== ============ ======================================
+sec<s>_*       core     3.9 ns      3.9 ns       abutting down-converter
+txs_strobe     core     5.2 ns                   transmit-sync strobes
+snd_*          core     5.3 ns      5.3 ns       packetizer across the die
+reg_*          register 18 ns       18 ns        register port
+============== ======== =========== ============ ======================================
+
+Every top port of the core domain is registered within about 100 um of its
+pin. The sector ports pass straight through the top to the partitions' south
+edge, so the partition's sector budget equals the top's less the top's wire.
+Every other partition input comes from a top register placed beside the
+partition, and every partition output is registered inside it.
+
+Physical plan
+=============
+
+Partition floorplan
+-------------------
+
+The partition is a rectangle about 1,170 um wide and 1,550 um high at 53%
+starting utilization. The four macros stand flush with the east edge, leaving
+a logic column about 380 um wide along the west edge. The snapshot RAM is at
+the south edge, mirrored so that its pins face north, with the sector pins and
+the input delay beside it at the west end of the south edge. The MAC lanes and
+the weight generator fill the band above it, and the beam table sits above
+them. The two series banks are stacked at the north edge with their pin edges
+facing each other across a channel of at least 60 um, bank 1 (R0) flush with
+the north edge and bank 0 (MX) below it, so that each data bit's two bank
+registers and the merge stand within a few micrometres. The cross-product
+register is at the channel's west mouth. All north-edge pins are in the west
+column.
+
+Signals use Metal1 to Metal5. Metal1 to Metal4 are blocked over the macros.
+The grid has Metal5 straps, which cross the SRAMs' Metal4 supply pins, and
+TopMetal1 straps, which carry the partition's supply pins.
+
+Top floorplan
+-------------
+
+The top is a rectangle twice as wide as it is high. The four partitions stand
+in a row along the south edge, sector 0 at the west, with channels of at most
+50 um between them. Each top sector pin lies directly south of its partition's
+sector pins. A routing corridor runs along the partitions' north edges, and
+the band above it holds the top logic in its west part, beside the west-edge
+ports. The keep-out for the process monitor covers the northeast corner, a
+fifth of the width by a third of the height, closed to cells and to every
+routing layer. The top routes on Metal1 to TopMetal1, and TopMetal2 belongs to
+the chip.
+
+Power
+-----
+
+The static IR drop limit of 2% per rail is shared as 1.0% inside a partition
+and 1.0% in the top.
+
+Scan
+----
+
+Each partition has 12 scan chains and the top's own logic has 8, each of one
+clock and at most 600 flip-flops. The partitions' chains pass to the top's
+scan ports unregistered. Chains are stitched by placement after a first global
+placement.
+
+Throughput
+==========
+
+A partition accepts one snapshot every 2,560 cycles without stalling the
+sector port for longer than a snapshot. The testbench's sustained workload
+prints ``FIGURE snapshot_cycles N``, the mean core cycles per accepted
+snapshot with the sector ports always offering data, which must be at most
+2,560.

@@ -1,0 +1,19 @@
+// ============================================================================
+// sap_clock_gate.sv : latch-based clock gate with scan enable
+// ============================================================================
+
+module sap_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_gate (
+    .GCLK (gated_clk),
+    .GATE (enable),
+    .CLK  (clk),
+    .SCE  (scan_en)
+  );
+
+endmodule

@@ -1,0 +1,35 @@
+# sap_sector: the sector partition, hardened once and placed four times
+
+kind = "block"
+kit  = "ihp-sg13g2"
+
+# Planned size is 19,000 cells; the ceiling is twice that
+cells = 38000
+
+[limits]
+# Static IR drop of 2% per rail, shared equally with the top
+ir_drop_pct = 1.0
+
+[routing]
+# Signals on Metal1 to Metal5; grid on Metal5 and TopMetal1
+top_layer        = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Core clock, functional: 102.4 MHz, 2,560 times the sample rate
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 9.765625
+uncertainty_ns = [0.05, 0.35]
+
+# Core clock, scan shift at 25 MHz
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 40.0
+uncertainty_ns = [0.05, 0.35]
+
+# One snapshot every 2,560 core cycles, from the workload's FIGURE snapshot_cycles
+[[goal]]
+figure = "bench_snapshot_cycles"
+max    = 2560
