@@ -1,0 +1,37 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN sap_sector ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 1170240 1549800 ) ;
+COMPONENTS 6 ;
+    - u_snapshot_ram/u_macro RM_IHPSG13_1P_64x64_c2_bm_bist + FIXED ( 385760 0 ) N ;
+    - u_beam_table_ram/u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 753600 700000 ) N ;
+    - u_series_store/u_series_bank0_ram/u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 385760 860000 ) N ;
+    - u_series_store/u_series_bank1_ram/u_macro RM_IHPSG13_1P_1024x64_c2_bm_bist + FIXED ( 380000 1213340 ) N ;
+    - delay_q_0 sg13g2_sdfrbpq_1 + PLACED ( 100320 200340 ) N ;
+    - near_bank sg13g2_buf_1 + PLACED ( 383040 1000440 ) N ;
+END COMPONENTS
+PINS 4 ;
+    - sec_valid + NET sec_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -120 0 ) ( 120 600 )
+        + PLACED ( 100080 1549200 ) N ;
+    - cfg_valid + NET cfg_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( 0 -120 ) ( 600 120 )
+        + PLACED ( 1169640 800100 ) W ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER TopMetal1 ( -120 0 ) ( 120 600 )
+        + PLACED ( 200160 1549200 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -120 0 ) ( 120 600 )
+        + PLACED ( 210240 1549200 ) N ;
+END PINS
+NETS 2 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( delay_q_0 SCD ) + USE SIGNAL ;
+    - scan_out[0] ( PIN scan_out[0] ) ( delay_q_0 Q ) + USE SIGNAL ;
+END NETS
+END DESIGN
