@@ -107,6 +107,7 @@ beam        59:54   beam, 0 to 63
 detected    53      the beam's gate opened in this ping
 truncated   52      the gate was still open at the window end or at the next ping
 fit_ok      51      the crossing fit succeeded; crossing and quality are valid
+                    (a good fit may report quality 0, and crossing 65535 is valid)
 handover    50      the overlapping beam of the neighbouring sector had better quality
 sector      49:48   sector, 0 to 3
 crossing    47:32   zero-phase crossing time T, snapshots from ping start, 8 fraction bits
@@ -138,7 +139,8 @@ The top's registers are listed below.
 Offset Name        Type Reset     Bits
 ====== =========== ==== ========= =========================================================
 0x00   ID          RO   0x5A700001 identification
-0x01   CONTROL     RW   0         [0] strobe_enable: strobes are counted and passed on
+0x01   CONTROL     RW   0         [0] strobe_enable: strobes are counted and passed on;
+                                  the ping counters are cleared only by core_rst_n
 0x02   DROPPED     RO   0         [15:0] pings dropped because their store was busy, saturating
 0x03   DISCARDED   RO   0         [15:0] soundings discarded for a stale ping number, saturating
 0x04   STATUS      RO   0         [3:0] oldest ping being assembled; [5:4] store 0 state;
@@ -157,7 +159,8 @@ Address  Name          Type Reset     Bits
 ======== ============= ==== ========= =========================================================
 0x000+b  STEP[b]       RW   none      beam table word: [15:0] steering step of beam b, b = 0..63
 0x040+b  DETSTATE[b]   RW   none      beam table word: [7:0] t0, [12:8] len, [17:13] slot0,
-                                      [18] open; written by the detector
+                                      [18] open; written by the detector and used
+                                      only while the beam's gate-valid flop is set
 0x080+i  SPARE[i]      RW   none      beam table words 0x80 to 0xFF, not used by the datapath
 0x100+n  SHADE[n]      RW   0xFFFF    [15:0] shading of element n, n = 0..31
 0x120    DET_ON        RW   0x01000   [17:0] amplitude at which a gate opens

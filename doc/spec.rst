@@ -100,7 +100,8 @@ state, but not its held address, data and write flag. The access in flight may
 or may not complete in the core and gets no ``reg_ack``. After release the
 front end raises no request until it has seen the synchronized core
 acknowledge low. Because ``reg_rst_n`` lasts at least 32 register cycles, the
-core has then finished any access it had started.
+core has then finished any access it had started. A ``reg_req`` still held
+when the reset ends is taken as a new access.
 
 Clock, resets, ``scan_en``, ``test_mode`` and the scan ports are buffered,
 never registered, on their way from the top's pins to the partitions.
@@ -154,7 +155,11 @@ The strobe reaches the partition exactly ``STROBE_LATENCY`` = 4 cycles after
 the top samples its pin, with its ping number on ``txs_ping``. The partition
 delays every accepted beat, with its data, by the same 4 cycles before the
 element counter. The strobe and the delayed beats therefore meet in the order
-in which the top's pins saw them. Beats accepted before the first strobe after
+in which the top's pins saw them. In edges: if the top samples
+``txs_strobe[s]`` at 1 on edge e0 and at 0 on the edge before, the partition
+samples its ``txs_strobe`` at 1 on edge e0 + 4, for one cycle. A beat accepted
+at edge e reaches the element counter at edge e + 4, where a strobe of the
+same edge takes effect first. Beats accepted before the first strobe after
 reset are discarded. A strobe discards the elements of an unfinished snapshot.
 
 Snapshot buffer
@@ -215,7 +220,8 @@ synthesis, as recorded in the run records.
 The finished beam pair ``{B_q, B_i, A_q, A_i}`` (64 bits, same field order as
 the sector port) goes to the detector and is written into the series store at
 slot ``slot`` of its beam. ``slot`` is the number of snapshots beamformed since
-reset, modulo 32. It runs on across strobes.
+reset before this one, modulo 32, so the first snapshot after reset uses slot
+0. It runs on across strobes.
 
 Amplitude detector
 ------------------
@@ -241,15 +247,22 @@ CLOSED               any                                          none
 ==================== ============================================ ==================================
 
 After that step, in the snapshot ``sidx`` = W - 1, an OPEN gate is CLOSED and
-queued with the truncation flag, and an IDLE beam is queued as no detection.
+queued with the truncation flag, and an IDLE beam is queued as no detection
+and counts as CLOSED. A gate that opens in that snapshot is therefore queued
+truncated with len 1, and one that reaches len 24 there is not truncated. A
+truncated detection is fitted like any other.
 Snapshots with ``sidx`` >= W are beamformed and stored but do not reach the
 gate.
 
-Snapshots pass the detector in order, each with its ping tag. When the first
-snapshot of a new ping reaches beam b while beam b of the old ping is not yet
-CLOSED, the old ping's entry is queued first (truncated if OPEN, no detection
-if IDLE). Old snapshots still in the buffer or the lanes when a strobe arrives
-are therefore finished under the old ping.
+Snapshots pass the detector in order, each with its ping tag, so old
+snapshots still in the buffer or the lanes when a strobe arrives are finished
+under the old ping. Before the lanes start the first snapshot of a new ping,
+the detector closes the old ping in a sweep over the 64 beams: each beam not
+yet CLOSED is queued, truncated if OPEN and as no detection if IDLE. A ping
+that ends before any of its snapshots is complete (two strobes close together)
+is closed by a sweep of its own, in which all 64 beams are queued as no
+detection. The lanes wait for the sweeps, which cost at most about 200 cycles
+once per ping, and a sweep waits when the queue is full.
 
 Each beam has a gate-valid flop and a done flop. The gate-valid flop says that
 the beam's detector word in the beam table belongs to the current ping. Both
@@ -260,9 +273,10 @@ sector, and none is given between reset and the first strobe.
 
 A queue entry holds the kind (detected or no detection), the truncation flag,
 the beam, the ping number, slot0, t0 and len. The search queue holds 64
-entries. The search drains an entry in at most 40 cycles and at most one entry
-is queued per beam slot, so the queue cannot overflow. A sticky status bit
-records an overflow, should one occur.
+entries. In normal processing at most one entry is queued per beam slot and the
+search drains an entry in at most 40 cycles, and the sweeps wait for space, so
+the queue cannot overflow. A sticky status bit records an overflow, should one
+occur.
 
 Series store
 ------------
@@ -415,8 +429,11 @@ formatter                        sap_stream_formatter    AXI4-Stream output with
 Ping numbering and assembly
 ---------------------------
 
-The top numbers the strobes of each sector from 0 after ``CONTROL.strobe_enable``
-is set, modulo 16, and ping k is the k-th strobe of every sector. Soundings are
+The top numbers the counted strobes of each sector from 0, modulo 16, and
+ping k is the k-th strobe of every sector. Strobes are counted only while
+``CONTROL.strobe_enable`` is 1. The counters are cleared by ``core_rst_n``
+alone, so clearing strobe_enable pauses the numbering and does not restart
+it. Soundings are
 assembled by ping number, sector and beam at store address
 ``sector * 64 + beam``.
 
@@ -428,7 +445,8 @@ of the ping is discarded and the ping is counted once in ``DROPPED``. The
 partitions are therefore never stalled by the stream. A sounding whose ping
 number is neither k nor k+1 is discarded and counted in ``DISCARDED``. Ping k
 is finished when 256 of its soundings have arrived, whether stored or
-discarded, and k then advances.
+discarded, and k then advances. A sounding of a ping already finished is
+discarded and counted in ``DISCARDED``.
 
 Handover
 --------
@@ -443,7 +461,10 @@ Stream
 
 The formatter sends the 256 soundings of a complete ping in address order
 (sector 0 beam 0 first) on ``snd_tdata``, with ``snd_tlast`` on the last, and
-sets the sector and handover fields. Complete pings are sent in ping order.
+sets the sector and handover fields. Complete pings are sent in ping order,
+so a ping completed before the older one waits in its store. The formatter
+sends at most two words in three cycles, which streams a ping in 384 cycles,
+and a store becomes empty one cycle after its last word is taken.
 
 Register port
 -------------

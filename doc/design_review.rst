@@ -1,0 +1,155 @@
+==========================
+Cromerel-SAP Design Review
+==========================
+
+.. sectnum::
+
+Findings
+========
+
+The plan was reviewed against the requirements before design work, and again
+in a second round on the cases below S1 to S6. Each row gives the failing
+case, its severity, the fix and the test or run that covers it. Runs of the
+testbench are named by their plusargs. A row whose test has not yet passed is
+listed in tb/pending or signoff/pending with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The strobe passes top registers and the sector data none, so with the
+       strobe in the cycle of element 0 the first beats fall into the old
+       count and every snapshot mixes two sample instants.
+     - serious
+     - Element 0 is defined at the top's pin. The strobe latency is fixed at
+       4 cycles and the partition delays accepted beats by the same 4 cycles.
+     - ``test=strobe_align``: strobe 0, 1, 2 and 5 cycles ahead of element 0,
+       back-to-back and spaced beats
+   * - R2
+     - A beam open at the window end, a double echo, or a doubled or early
+       strobe gives 63 or 65 soundings, and assembly by count misaligns every
+       later ping.
+     - serious
+     - A gate opens once per ping and is closed and queued at the window end
+       or at the next ping. Soundings carry their ping number and the top
+       assembles by ping, sector and beam. A ping with no complete snapshot
+       gives 64 no-detection soundings.
+     - ``test=ping_edges``: echo across the window end, mid-water target,
+       early strobe, doubled strobe
+   * - R3
+     - Dropping at completion lets ping k+2 overwrite ping k while it is still
+       streaming.
+     - serious
+     - The store is chosen at a ping's first sounding, and a busy store drops
+       the whole ping, counted once.
+     - ``test=backpressure``: snd_tready low for 1.5 pings, DROPPED reads 1
+   * - R4
+     - A register reset alone in mid-handshake writes data nobody sent, or
+       pairs an access with an old acknowledge.
+     - serious
+     - The held fields have no reset, the front end waits for the
+       acknowledge low after reset, and an access in flight gets no reg_ack.
+     - ``test=reg_reset``: reg_rst_n in each cycle of a write and a read
+   * - R5
+     - Detector state in the beam table survives reset, and is unknown at
+       power-up.
+     - serious
+     - A gate-valid flop per beam, cleared by reset and at each new ping. No
+       sounding between reset and the first strobe.
+     - ``test=core_reset``; the four-state simulation after reset
+   * - R6
+     - Registering the scan and test inputs of the partitions breaks scan
+       shift and resets them in test mode.
+     - serious
+     - Clock, resets, scan_en, test_mode and scan ports are buffered, never
+       registered, into the partitions.
+     - scan shift simulation through every chain of the top
+   * - R7
+     - The single-port beam table cannot also supply a shading word every
+       cycle.
+     - serious
+     - The 32 shadings are registers in the weight generator. The beam table
+       needs three accesses per beam slot.
+     - ``test=workload``: FIGURE snapshot_cycles and STALLS of every sector
+   * - R8
+     - The register map left no address for the top's registers.
+     - serious
+     - 9-bit configuration addresses per sector, reg_addr[11] selects the top.
+     - ``test=regmap``
+   * - R9
+     - Series samples can be overwritten before the search reads them.
+     - serious
+     - A gate is at most 24 samples, so samples stay 8 snapshots after the
+       gate closes.
+     - ``test=full_gates``: all 64 beams close 24-sample gates in one snapshot
+   * - R10
+     - The series-store read margin is about 1.1 ns, not 1.5 ns.
+     - minor
+     - Bank outputs registered at the pins, each bank and its registers on
+       one clock-tree branch.
+     - routed setup slack of the bank output registers, in runs/
+   * - R11
+     - SRAM input hold padding was in no estimate.
+     - minor
+     - Counted in the estimates; A_BM tied high.
+     - routed hold into every SRAM input at both corners, in runs/
+   * - R12
+     - The outline assumed 17.5 um2 per cell.
+     - minor
+     - The outline is derived from the measured cell area at the first
+       synthesis.
+     - derivation in the Cromerel-SAP Design Specification, Physical plan
+   * - R13
+     - The period ratio was stated the wrong way round.
+     - minor
+     - The sample period is 2,560 core periods.
+     - none needed
+   * - S1
+     - A strobe during the previous ping's last snapshot cleared the gates
+       while beams 32 to 63 of the old snapshot were still to come.
+     - serious
+     - Snapshots carry their ping. Old snapshots finish under the old ping,
+       and a sweep closes it before the new ping's snapshot 0 enters the
+       lanes.
+     - ``test=late_strobe``
+   * - S2
+     - The slot restarted at each strobe, so the new ping overwrote series
+       samples still queued for the search.
+     - serious
+     - The slot counts snapshots since reset and runs on across strobes.
+       Each queue entry holds its gate's first slot and length.
+     - ``test=late_strobe``
+   * - S3
+     - Beats accepted while the strobe travelled to the partition were
+       written into the old snapshot.
+     - serious
+     - Accepted beats are delayed by the strobe latency ahead of the element
+       counter.
+     - ``test=strobe_align``
+   * - S4
+     - A core reset between the sectors' strobes of one ping misaligns the
+       ping numbers of the sectors until the next such reset.
+     - serious
+     - After a core reset strobes are ignored until software sets
+       CONTROL.strobe_enable between pings.
+     - ``test=core_reset``
+   * - S5
+     - A one-cycle reg_rst_n lets the front end raise a new request while the
+       core still performs the old one, which then answers the new request.
+     - serious
+     - reg_rst_n lasts at least 32 register cycles, which covers the longest
+       access and both synchronizers, and the held fields have no reset.
+     - ``test=reg_reset``, ``test=reset_random``
+   * - S6
+     - An access interrupted by core_rst_n alone had no defined end, so the
+       master could wait for ever.
+     - serious
+     - The held request is performed after the core reset and acknowledged
+       once. core_rst_n lasts at least 40 core cycles.
+     - ``test=core_reset``, ``test=reset_random``

@@ -1,0 +1,75 @@
+# ============================================================================
+# sap_sector.toml : sign-off configuration of the sector partition
+# ============================================================================
+
+include = "signoff/sap_sector.limits.toml"
+design  = "designs/sap_sector.json"
+
+[files]
+synth = "build/sap_sector/1_synth.v"
+def   = "build/sap_sector/6_final.def"
+gds   = "build/sap_sector/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sap_sector.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sap_sector_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, derived from the top floorplan
+# ----------------------------------------------------------------------------
+
+# Sector ports: the top's 3.9 ns less the top's wire from pin to partition pin
+[[timing.port]]
+name      = ["sec_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+
+# Inputs from top registers beside the partition, outputs registered inside
+[[timing.port]]
+name      = ["txs_*", "cfg_*", "sdg_*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10.0
+
+# ----------------------------------------------------------------------------
+# Scan and clock domains
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by placement after the first global placement"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, released by the partition's own two-flop synchronizer"
