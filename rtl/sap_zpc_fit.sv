@@ -81,7 +81,14 @@ module sap_zpc_fit (
   logic hold_release;
   logic hold_load;
 
-  assign output_free  = ~sdg_valid | sdg_ready;
+  logic        skid_valid;
+  logic [63:0] skid_data;
+  logic        output_take;
+
+  // The sequencer waits on the skid register alone, so the port's ready
+  // never reaches the sequencer or the pipeline behind it
+  assign output_free  = ~skid_valid;
+  assign output_take  = ~sdg_valid | sdg_ready;
   assign finish_done  = (state == ENGINE_FINISH) & output_free;
   assign start        = hold_full & ((state == ENGINE_IDLE) | finish_done);
   assign hold_release = (start & ~hold_detected) | ((state == ENGINE_PRODUCT) & (step == 5'd0));
@@ -341,19 +348,36 @@ module sap_zpc_fit (
                      3'b000,
                      entry_len};
 
+  // Output and skid registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sdg_valid <= 1'b0;
+    end else if (output_take) begin
+      sdg_valid <= skid_valid | finish_done;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (output_take) begin
+      skid_valid <= 1'b0;
     end else if (finish_done) begin
-      sdg_valid <= 1'b1;
-    end else if (sdg_ready) begin
-      sdg_valid <= 1'b0;
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish_done) begin
+    if (output_take & skid_valid) begin
+      sdg_data <= skid_data;
+    end else if (output_take & finish_done) begin
       sdg_data <= sounding;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_done & ~output_take) begin
+      skid_data <= sounding;
     end
   end
 
