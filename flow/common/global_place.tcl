@@ -1,0 +1,13 @@
+# ============================================================================
+# global_place.tcl : first global placement, ahead of the scan chains
+# ============================================================================
+
+source flow/common/setup.tcl
+open_stage 2_3_pdn
+
+# A buffer at each switching port; the scan ports get theirs with the chains
+buffer_ports -inputs -outputs
+
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+save_stage 3_1_global

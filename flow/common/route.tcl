@@ -1,0 +1,47 @@
+# ============================================================================
+# route.tcl : global and detailed routing
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Metal2 carries most pin access, so it keeps the most room
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_report_file $reports/5_route.congestion.rpt
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+repair_antennas $antenna_diode -ratio_margin 30
+global_connect
+
+# ============================================================================
+# Fill and detailed route
+# ============================================================================
+
+# Fill cells go in before the detailed route; decap cells break Metal1 rules
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/5_route.drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer
+
+save_stage 5_route

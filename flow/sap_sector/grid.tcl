@@ -1,0 +1,40 @@
+# ============================================================================
+# grid.tcl : sector partition power grid
+# ============================================================================
+
+# ============================================================================
+# Supply connections
+# ============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+# Rails on Metal1 tied straight up to TopMetal1 straps, which carry the
+# partition's supply pins. Metal5 runs along the rails, and its straps kept
+# the rails' via stacks out of a band around each of them, so Metal5 straps
+# stand over the memories only.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# ============================================================================
+# Memory grids
+# ============================================================================
+
+# The memories' supply pins run upright on Metal4, so Metal5 straps cross
+# them in a grid of each memory's own
+define_pdn_grid -name memories -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary -halo $macro_halo
+add_pdn_stripe -grid memories -layer Metal5 -width $strap_m5_width -spacing $strap_m5_spacing -pitch $strap_m5_pitch -offset $strap_m5_offset
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

@@ -1,0 +1,95 @@
+# ============================================================================
+# abstract.tcl : partition LEF or one corner's timing view
+# ============================================================================
+
+set source   $::env(ABSTRACT_SOURCE)
+set sdc      $::env(ABSTRACT_SDC)
+set corner   $::env(ABSTRACT_CORNER)
+set output   $::env(ABSTRACT_OUTPUT)
+set views    $::env(FLOW_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+# ============================================================================
+# Corner
+# ============================================================================
+
+# Memory views are characterized at -55 C where the cells are at -40 C
+set cell_corners   {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+
+# ============================================================================
+# Views and database
+# ============================================================================
+
+# One corner a session, so that no view takes another corner's delays
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach lef [lsort [glob $views/lef/*.lef]] {
+  read_lef $lef
+}
+if {$corner ne "lef"} {
+  read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+  foreach lib [lsort [glob $views/lib/*_[dict get $memory_corners $corner].lib]] {
+    read_liberty $lib
+  }
+}
+read_db $source
+
+# ============================================================================
+# Physical abstract
+# ============================================================================
+
+# Metal1 to Metal5 are closed over the whole partition. Its TopMetal1 holds
+# only the supply straps, which are its pins, so that layer's cover is taken
+# out: the top's straps lie on the pins and its wires pass between them.
+if {$corner eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $output.full
+  set lines {}
+  set in_cover 0
+  set on_top_metal 0
+  set file [open $output.full]
+  foreach line [split [read -nonewline $file] \n] {
+    if {[regexp {^\s*OBS\s*$} $line]} { set in_cover 1 }
+    if {$in_cover && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set on_top_metal [expr {$layer eq "TopMetal1"}]
+    }
+    if {$in_cover && [regexp {^\s*END\s*$} $line]} {
+      set in_cover 0
+      set on_top_metal 0
+    }
+    if {!$on_top_metal} { lappend lines $line }
+  }
+  close $file
+  set file [open $output w]
+  puts $file [join $lines \n]
+  close $file
+  file delete $output.full
+  exit
+}
+
+# ============================================================================
+# Timing view
+# ============================================================================
+
+# Stages from the clock tree (4) on give the tree's latency to the view, and
+# routed stages (5) give extracted loads
+scan [file tail $source] %d stage
+set tree_built [expr {$stage >= 4}]
+set routed     [expr {$stage >= 5}]
+
+set ::clock_tree_built $tree_built
+read_sdc $sdc
+source $platform/setRC.tcl
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+puts "Abstract: $corner view of [file tail $source], tree [expr {$tree_built ? "built" : "ideal"}], wires [expr {$routed ? "extracted" : "estimated"}]"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_timing_model -library_name sap_sector_$corner -cell_name sap_sector $output

@@ -1,0 +1,105 @@
+# ============================================================================
+# rules.mk : partition abstract and the top's own stages
+# ============================================================================
+
+PARTITION         := sap_sector
+PARTITION_RESULTS := $(BUILD)/$(PARTITION)
+PARTITION_VIEWS   := $(PARTITION_RESULTS)/views
+PARTITION_SDC     := constraints/$(PARTITION).sdc
+
+# The partition's latest database, from placement on
+PARTITION_STAGES  := 3_3_place 4_cts 5_route 6_final
+PARTITION_SOURCE  ?= $(lastword $(wildcard $(PARTITION_STAGES:%=$(PARTITION_RESULTS)/%.odb)))
+
+ABSTRACT_CORNERS  := slow typ fast
+ABSTRACT_VIEWS    := $(PARTITION_VIEWS)/$(PARTITION).lef $(ABSTRACT_CORNERS:%=$(PARTITION_VIEWS)/$(PARTITION)_%.lib)
+
+.PHONY: abstract
+
+# $(call keep_if_changed,FILE): FILE.new replaces FILE only if it differs
+define keep_if_changed
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ============================================================================
+# Partition abstract
+# ============================================================================
+
+abstract: $(PARTITION_VIEWS)/views.txt
+
+$(PARTITION_VIEWS)/views.txt: $(ABSTRACT_VIEWS)
+	cd $(PARTITION_VIEWS) && sha256sum $(notdir $(ABSTRACT_VIEWS)) > views.txt.new
+	$(call keep_if_changed,$@)
+
+# While the partition's flow has no placed database, as during a new run of
+# it, the views that there are stay
+ifneq ($(PARTITION_SOURCE),)
+$(PARTITION_VIEWS)/stamp: FORCE
+	$(call stamp,$@,$(PARTITION_SOURCE) $(PARTITION_SDC) flow/sap_top/abstract.tcl $(VIEWS)/views.txt,$(PARTITION_SOURCE) $(TOOL_VERSIONS))
+else
+$(PARTITION_VIEWS)/stamp:
+	@echo "$(PARTITION) has no placed database, and no views were made from one"; exit 1
+endif
+
+# The timing views are written without the port drivers, which would count
+# a driving cell into every arc
+$(PARTITION_VIEWS)/abstract.sdc: $(PARTITION_VIEWS)/stamp
+	grep -v '^set_driving_cell' $(PARTITION_SDC) > $@
+
+# Each view in a session of its own, so that no corner's delays leak into
+# another's view
+# $(call abstract_cmd,CORNER,OUTPUT)
+define abstract_cmd
+mkdir -p $(PARTITION_VIEWS)/logs
+ABSTRACT_SOURCE=$(PARTITION_SOURCE) ABSTRACT_SDC=$(PARTITION_VIEWS)/abstract.sdc \
+ABSTRACT_CORNER=$(1) ABSTRACT_OUTPUT=$(2) \
+$(call pnr_cmd,flow/sap_top/abstract.tcl,$(PARTITION_VIEWS)/logs/$(notdir $(2)).log)
+endef
+
+$(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEWS)/abstract.sdc
+	$(call abstract_cmd,lef,$@)
+
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEWS)/abstract.sdc
+	$(call abstract_cmd,$*,$@)
+
+# ============================================================================
+# Top stages
+# ============================================================================
+
+ifeq ($(BLOCK),sap_top)
+
+TOP_VIEWS := $(RESULTS)/views
+
+# Synthesis takes the partition as a cell of its slow view
+MEMORY_LIBS_SLOW += $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+MEMORY_LEFS      += $(PARTITION_VIEWS)/$(PARTITION).lef
+
+# The layout steps read the memory views and the partition's abstract from
+# one folder, under the corner names of the memory views
+$(TOP_VIEWS)/views.txt: $(VIEWS)/views.txt $(PARTITION_VIEWS)/views.txt
+	rm -rf $(TOP_VIEWS)/lef $(TOP_VIEWS)/lib
+	mkdir -p $(TOP_VIEWS)/lef $(TOP_VIEWS)/lib
+	cp $(VIEWS)/lef/*.lef $(PARTITION_VIEWS)/$(PARTITION).lef $(TOP_VIEWS)/lef/
+	cp $(VIEWS)/lib/*.lib $(TOP_VIEWS)/lib/
+	cp $(PARTITION_VIEWS)/$(PARTITION)_slow.lib $(TOP_VIEWS)/lib/$(PARTITION)_slow_1p08V_125C.lib
+	cp $(PARTITION_VIEWS)/$(PARTITION)_typ.lib  $(TOP_VIEWS)/lib/$(PARTITION)_typ_1p20V_25C.lib
+	cp $(PARTITION_VIEWS)/$(PARTITION)_fast.lib $(TOP_VIEWS)/lib/$(PARTITION)_fast_1p32V_m40C.lib
+	cd $(TOP_VIEWS) && find lef lib -type f | sort | xargs sha256sum > views.txt.new
+	$(call keep_if_changed,$@)
+
+# A new abstract redoes every stage, whose stamps see only the memory views
+$(addprefix $(RESULTS)/,1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_global.odb 3_2_stitch.odb 3_place.def): $(TOP_VIEWS)/views.txt
+
+# The top's chains take scan ports 48 to 55, after the partitions' chains,
+# so they are stitched by a script of the top's own
+$(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch
+	$(call pnr_cmd,flow/sap_top/stitch.tcl,$(LOGS)/3_2_stitch.log)
+
+# Distance from each core-domain port to its register
+place: $(REPORTS)/3_place.ports.txt
+
+$(REPORTS)/3_place.ports.txt: $(RESULTS)/3_place.def flow/sap_top/ports.tcl
+	$(call pnr_cmd,flow/sap_top/ports.tcl,$(LOGS)/3_4_ports.log)
+	cat $@
+
+endif
