@@ -73,7 +73,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn clean
+.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci clean
 
 # ============================================================================
 # Memory views
@@ -242,6 +242,10 @@ check-floorplan-fails: views
 	status=0; $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
 	  > $(BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
+
+# Continuous integration: function, partition flow to placement, constraints
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(RESULTS)

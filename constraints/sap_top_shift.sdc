@@ -55,8 +55,8 @@ set reg_outside  [at_mean_arrival reg_clk]
 
 # The partitions' chains pass the top unregistered, and the partitions allow
 # a quarter of the period outside their pins. The top's buffered wires from
-# the north edge to the farthest partition take up to 2 ns of that.
-# The top's last chain holds the register clock's flops.
+# the north edge to the farthest partition take up to 2 ns of that. The top's
+# last chain holds the register clock's flops.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 55} {incr chain} {

@@ -103,3 +103,11 @@ scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
 reason = "asynchronous assertion, released by the partition's own two-flop synchronizer"
+
+# In shift the synchronizer is bypassed by test_mode, so the reset comes
+# straight from its port under the tester's control
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes the reset from its port, held by the tester during shift"

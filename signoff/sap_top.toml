@@ -73,3 +73,55 @@ reason = "four-phase request and acknowledge between reg_clk and core_clk"
 scheme = "qualified"
 from   = ["u_reg_frontend.access_write", "u_reg_frontend.access_addr", "u_reg_frontend.access_wdata", "u_top_config.response_data"]
 reason = "held stable while the synchronized request or acknowledge is up"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked limits
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no data in func; they keep the partitions' budget for
+# ports beside top registers
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan shift: a quarter of the period outside the partitions, less the top's
+# buffered wires
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Functional ports in shift, held by the tester: the functional budgets
+[[timing.port]]
+name      = ["sec0_*", "sec1_*", "sec2_*", "sec3_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = ["txs_*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name      = ["snd_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# In shift the synchronizers are bypassed by test_mode, so the resets come
+# straight from their ports under the tester's control
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes each reset from its port, held by the tester during shift"

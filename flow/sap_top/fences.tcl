@@ -14,10 +14,7 @@ proc centre_y {box} {
 
 foreach patterns $fenced_ports {
 
-  # ==========================================================================
   # Ports and their cells
-  # ==========================================================================
-
   set ports {}
   foreach bterm [$design getBTerms] {
     set matched 0
@@ -30,7 +27,7 @@ foreach patterns $fenced_ports {
     }
     set cells [port_cells $bterm]
     if {![llength $cells]} {
-      error "fences: [$bterm getName] reaches no register through buffers"
+      error "fences: [$bterm getName] has no port buffer or register"
     }
     # The first placement's height of the port's register, else of its buffer
     set register [lindex $cells end]
@@ -39,10 +36,6 @@ foreach patterns $fenced_ports {
   if {![llength $ports]} {
     error "fences: no port matches $patterns"
   }
-
-  # ==========================================================================
-  # Pins in the order of their registers
-  # ==========================================================================
 
   # The group's pin places are dealt out again, the lowest to the port whose
   # register the first placement put lowest, so that no register crosses the
@@ -63,10 +56,6 @@ foreach patterns $fenced_ports {
       -location [list [expr {$width / 2}] $pin_y]
     lappend order [list [ord::microns_to_dbu $pin_y] $cells]
   }
-
-  # ==========================================================================
-  # Fences
-  # ==========================================================================
 
   # A few ports share a fence, which reaches halfway to the next group's pins
   # and past the outer pins by the margin, so that each register stays

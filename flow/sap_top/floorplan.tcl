@@ -218,6 +218,6 @@ place_pins -hor_layers Metal3 -ver_layers $sector_pin_layer -min_distance $pin_d
 # Port buffers
 # ============================================================================
 
-# Every switching port gets a buffer of its own. Scan enable and test mode
-# are held by case analysis here, and get their trees in placement.
+# Every switching port gets a buffer of its own. Scan enable and test mode,
+# held by case analysis, get theirs once the flops are scan flops.
 buffer_ports -inputs -outputs

@@ -27,7 +27,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partitions' own supply pins too. Straps of the top's own are laid on those
 # pins here, over each partition and on past its edges into the grid.
 set top_metal [[ord::get_db_tech] findLayer TopMetal1]
-set reach     [ord::microns_to_dbu $partition_overlap]
+set reach     [ord::microns_to_dbu $strap_overlap]
 foreach net {VDD VSS} {
   set strap_wire($net) [odb::dbSWire_create [$design findNet $net] ROUTED]
 }

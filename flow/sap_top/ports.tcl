@@ -3,6 +3,7 @@
 # ============================================================================
 
 source flow/common/setup.tcl
+source flow/sap_top/procs.tcl
 open_stage 3_3_place
 
 set design [ord::get_db_block]
@@ -12,21 +13,19 @@ proc centre {box} {
        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-source flow/sap_top/procs.tcl
-
 # ============================================================================
 # Registers of each port
 # ============================================================================
 
 # The sector ports pass straight to the partitions, which register them, so
-# only the strobes and the stream are the top's to register. A port's
-# register is the one that an input reaches through buffers alone, or the one
-# that drives an output. An input that reaches registers only through logic
-# (snd_tready, which enables the output stage) counts its nearest register.
-# The farthest register reached in one cycle is listed beside.
+# only the fenced ports, strobes and stream, are the top's to register. A
+# port's register is the one that an input reaches through buffers alone, or
+# the one that drives an output. An input that reaches registers only through
+# logic (snd_tready, which enables the output stage) counts its nearest
+# register. The farthest register reached in one cycle is listed beside.
 set rows     {}
 set failures 0
-foreach port [get_ports {txs_strobe* snd_*}] {
+foreach port [get_ports [concat {*}$fenced_ports]] {
   set name  [get_full_name $port]
   set bterm [$design findBTerm $name]
   lassign [centre [$bterm getBBox]] pin_x pin_y
@@ -55,7 +54,7 @@ foreach port [get_ports {txs_strobe* snd_*}] {
   if {$judged eq ""} { set judged [lindex $distances 0] }
   lassign $judged distance register
   set farthest [lindex $distances end 0]
-  if {$distance > $port_register_reach} { incr failures }
+  if {$distance > $register_reach} { incr failures }
   lappend rows [list $name $distance $farthest $register]
 }
 
@@ -69,11 +68,11 @@ foreach row [lsort -real -decreasing -index 1 $rows] {
   lassign $row name distance farthest register
   puts $file [format "%-16s %7.1f um %7.1f um  %s" $name $distance $farthest $register]
 }
-set summary [format "Ports: %d of %d farther than %.0f um from their register" $failures [llength $rows] $port_register_reach]
+set summary [format "Ports: %d of %d farther than %.0f um from their register" $failures [llength $rows] $register_reach]
 puts $file $summary
 close $file
 puts $summary
 
 if {$failures} {
-  error "ports: $failures ports farther than $port_register_reach um from their register"
+  error "ports: $failures ports farther than $register_reach um from their register"
 }

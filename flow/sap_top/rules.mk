@@ -7,9 +7,11 @@ PARTITION_RESULTS := $(BUILD)/$(PARTITION)
 PARTITION_VIEWS   := $(PARTITION_RESULTS)/views
 PARTITION_SDC     := constraints/$(PARTITION).sdc
 
-# The partition's latest database, from placement on
+# The partition's latest database from placement on, by the time it was
+# written, so that a later stage left from an earlier run is not taken
 PARTITION_STAGES  := 3_3_place 4_cts 5_route 6_final
-PARTITION_SOURCE  ?= $(lastword $(wildcard $(PARTITION_STAGES:%=$(PARTITION_RESULTS)/%.odb)))
+PARTITION_DBS     := $(wildcard $(PARTITION_STAGES:%=$(PARTITION_RESULTS)/%.odb))
+PARTITION_SOURCE  ?= $(if $(PARTITION_DBS),$(firstword $(shell ls -t $(PARTITION_DBS))))
 
 ABSTRACT_CORNERS  := slow typ fast
 ABSTRACT_VIEWS    := $(PARTITION_VIEWS)/$(PARTITION).lef $(ABSTRACT_CORNERS:%=$(PARTITION_VIEWS)/$(PARTITION)_%.lib)
@@ -98,8 +100,11 @@ $(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch
 # Distance from each core-domain port to its register
 place: $(REPORTS)/3_place.ports.txt
 
-$(REPORTS)/3_place.ports.txt: $(RESULTS)/3_place.def flow/sap_top/ports.tcl
+$(REPORTS)/3_place.ports.txt: $(STAMPS)/ports
 	$(call pnr_cmd,flow/sap_top/ports.tcl,$(LOGS)/3_4_ports.log)
 	cat $@
+
+$(STAMPS)/ports: $(RESULTS)/3_place.def FORCE
+	$(call stamp,$@,$(RESULTS)/3_place.def $(COMMON) $(SDC_FUNC),$(PNR_WORDS))
 
 endif

@@ -32,6 +32,8 @@ set keepout_height   [expr {1.0 / 3.0}]
 # ============================================================================
 
 set macro_halo       4.0
+
+# Sounding stores side by side, this far from the west edge
 set memory_master    RM_IHPSG13_1P_256x64_c2_bm_bist
 set memory_west      200.0
 set memory_gap       30.0
@@ -76,9 +78,10 @@ set rail_width       0.44
 set strap_tm1_width  3.2
 set strap_tm1_pitch  75.6
 
-# The grid stops its own straps some 4 um short of the partitions' pins, so
-# the straps laid on the pins reach this far past the partitions' edges
-set partition_overlap 5.0
+# The grid stops its own straps some 4 um short of the partitions' pins. The
+# straps laid on the pins reach past the partitions' edges to meet them, and
+# stay clear of the vias on the rail below.
+set strap_overlap    5.0
 
 set strap_m5_width   2.0
 set strap_m5_spacing 5.56
@@ -99,7 +102,7 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 
 # First stages of synchronizers, which end no chain
-set sync_first_stage {*reset_sync*stage1* *sync2*stage1* *_sync*stage1*}
+set sync_first_stage {*_sync.stage1*}
 
 # ============================================================================
 # Placement
@@ -111,7 +114,7 @@ set place_seed       1
 # Core-domain ports are registered this close to their pins. Their registers
 # and port buffers stand in fences beside the pins, a few ports to a fence,
 # each fence as wide as given and at most so full.
-set port_register_reach 100.0
+set register_reach   100.0
 set fenced_ports     {{txs_strobe*} {snd_*}}
 set fence_ports      8
 set fence_width      60.0

@@ -1,0 +1,85 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : the checks of every landing, with a closing count
+# ============================================================================
+
+set -uo pipefail
+
+THREADS=${THREADS:-5}
+OUT=build/ci
+mkdir -p "$OUT"
+
+passed=0
+failed=0
+failures=()
+
+# Each check runs to its end; a failure is counted and the next one starts
+check() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$OUT/$name.log"
+  fi
+}
+
+# A sign-off run passes only on its verdict line
+verdict() {
+  local log=$1
+  shift
+  signoff run "$@" > "$log" 2>&1
+  local status=$?
+  cat "$log"
+  [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|PARTIAL|OPEN)' "$log" && ! grep -Eq '^(FAIL|ERROR) ' "$log"
+}
+
+# Model
+check model_self_check   python3 model/sap_model.py check
+# The committed vectors must be what the model writes today
+golden() {
+  mkdir -p "$OUT/golden"
+  python3 tests/cases/gen_golden.py --out "$OUT/golden" || return 1
+  for file in "$OUT"/golden/*.hex; do
+    cmp "$file" "tests/cases/$(basename "$file")" || return 1
+  done
+}
+
+check golden_vectors     golden
+
+# Function at both levels
+check function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
+check function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
+
+# Partition flow through global placement, equivalence and own checks
+check flow_sap_sector     make ci-flow BLOCK=sap_sector THREADS="$THREADS"
+check floorplan_bad_input make check-floorplan-fails BLOCK=sap_sector
+
+# Top placed on the partition's abstract
+top_flow() {
+  make abstract THREADS="$THREADS" || return 1
+  make place BLOCK=sap_top THREADS="$THREADS"
+}
+
+check flow_sap_top        top_flow
+
+# The withdrawn shape at every level
+check withdrawn_sap_sector python3 scripts/withdrawn_count.py build/sap_sector/3_place.def
+check withdrawn_sap_top    python3 scripts/withdrawn_count.py build/sap_top/3_place.def
+
+# Constraints of every level
+check early_sap_sector    verdict "$OUT/early_sap_sector.txt" signoff/sap_sector.toml --early build/sap_sector/3_place.def -j "$THREADS" --out "$OUT/early_sap_sector"
+check early_sap_top       verdict "$OUT/early_sap_top.txt" signoff/sap_top.toml --early build/sap_top/3_place.def -j "$THREADS" --out "$OUT/early_sap_top"
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
