@@ -74,3 +74,21 @@ printf '%s\n' \
   "report_json: report.json" > $(2)/job.yaml
 cd $$(realpath $(2)) && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 endef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+SIM := poppy
+
+# Runs in four states from X, and exits 1 on $error or a failed assertion
+# $(call sim_cmd,FILE_LIST,TOP,SEED,LOG)
+define sim_cmd
+$(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(THREADS) > $(4) 2>&1
+endef
+
+# A cell netlist runs on the kit's models without their specify blocks
+# $(call sim_netlist_cmd,FILE_LIST,TOP,SEED,LOG)
+define sim_netlist_cmd
+$(call sim_cmd,$(1) -nospecify,$(2),$(3),$(4))
+endef
