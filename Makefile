@@ -249,4 +249,5 @@ ci:
 
 clean:
 	rm -rf $(RESULTS)
+include mk/checks.mk
 include flow/sap_top/rules.mk

@@ -73,6 +73,13 @@ check flow_sap_top        top_flow
 check withdrawn_sap_sector python3 scripts/withdrawn_count.py build/sap_sector/3_place.def
 check withdrawn_sap_top    python3 scripts/withdrawn_count.py build/sap_top/3_place.def
 
+# Scan shift through every chain of both levels' placed netlists, and the
+# four-state run after reset, each with its failing case
+check scan_shift          make scan-shift SECTOR_NETLIST=build/sap_sector/3_place.v TOP_NETLIST=build/sap_top/3_place.v
+check scan_shift_bad      make scan-shift-fails SECTOR_NETLIST=build/sap_sector/3_place.v
+check fourstate           make fourstate
+check fourstate_bad       make fourstate-fails
+
 # Constraints of every level
 check early_sap_sector    verdict "$OUT/early_sap_sector.txt" signoff/sap_sector.toml --early build/sap_sector/3_place.def -j "$THREADS" --out "$OUT/early_sap_sector"
 check early_sap_top       verdict "$OUT/early_sap_top.txt" signoff/sap_top.toml --early build/sap_top/3_place.def -j "$THREADS" --out "$OUT/early_sap_top"
