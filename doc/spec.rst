@@ -261,7 +261,9 @@ the detector closes the old ping in a sweep over the 64 beams: each beam not
 yet CLOSED is queued, truncated if OPEN and as no detection if IDLE. A ping
 that ends before any of its snapshots is complete (two strobes close together)
 is closed by a sweep of its own, in which all 64 beams are queued as no
-detection. The lanes wait for the sweeps, which cost at most about 200 cycles
+detection. Such a sweep runs when the sector's next snapshot starts
+beamforming, so a sector that receives no data holds up the top's assembly of
+that ping until data arrives. The lanes wait for the sweeps, which cost at most about 200 cycles
 once per ping, and a sweep waits when the queue is full.
 
 Each beam has a gate-valid flop and a done flop. The gate-valid flop says that
@@ -506,8 +508,12 @@ Physical plan
 Partition floorplan
 -------------------
 
-The partition is a rectangle about 1,170 um wide and 1,550 um high at 53%
-starting utilization. The four macros stand flush with the east edge, leaving
+The partition is a rectangle of 1,286.88 x 1,704.78 um at 53% starting
+utilization (cells and macros over the core). The first floorplan assumed
+1,170 x 1,550 um. The outline was derived from the first synthesis, whose
+534,811 um2 of cells and 627,870 um2 of macros give 2,193,738 um2 of core at
+53%, with the first floorplan's aspect ratio kept and the sides snapped to the
+site and row grid. The four macros stand flush with the east edge, leaving
 a logic column about 380 um wide along the west edge. The snapshot RAM is at
 the south edge, mirrored so that its pins face north, with the sector pins and
 the input delay beside it at the west end of the south edge. The MAC lanes and
@@ -526,7 +532,12 @@ TopMetal1 straps, which carry the partition's supply pins.
 Top floorplan
 -------------
 
-The top is a rectangle twice as wide as it is high. The four partitions stand
+The top is a rectangle twice as wide as it is high, 5,412.96 x 2,706.48 um.
+Its width is four partitions with three channels of 29.76 um and margins
+(20 + 4 x 1,286.88 + 3 x 29.76 + 20 = 5,276.80 um). Its height puts the
+partitions, a south margin of 37.80 um and a corridor of 60 um into the two
+thirds below the keep-out ((37.80 + 1,704.78 + 60) / (2/3) = 2,703.87 um).
+Both are snapped to whole rows and sites at 2:1. The four partitions stand
 in a row along the south edge, sector 0 at the west, with channels of at most
 50 um between them. Each top sector pin lies directly south of its partition's
 sector pins. A routing corridor runs along the partitions' north edges, and
@@ -540,13 +551,18 @@ Power
 -----
 
 The static IR drop limit of 2% per rail is shared as 1.0% inside a partition
-and 1.0% in the top.
+and 1.0% in the top, since the drops of the two levels add. The partition's
+core rails connect to TopMetal1 straps, which carry its 17 supply pin shapes
+per net. Metal5 straps stand over the SRAMs and cross their Metal4 supply
+pins. The top's TopMetal1 straps lie on the partitions' supply pins, so each
+partition is fed through the top's grid.
 
 Scan
 ----
 
-Each partition has 12 scan chains and the top's own logic has 8, each of one
-clock and at most 600 flip-flops. The partitions' chains pass to the top's
+Each partition has 12 scan chains of 460 or 461 flip-flops. The top's own
+logic has 8 chains, seven on ``core_clk`` (187 or 188 flip-flops) and the
+last on ``reg_clk`` (86), each of one clock and at most 600 flip-flops. The partitions' chains pass to the top's
 scan ports unregistered. Chains are stitched by placement after a first global
 placement.
 
