@@ -693,6 +693,7 @@ module sap_top_tb;
   localparam int TOP_SENT      = 'h05;
 
   localparam int SEC_STEP      = 'h000;
+  localparam int SEC_DETSTATE  = 'h040;
   localparam int SEC_SPARE     = 'h080;
   localparam int SEC_SHADE     = 'h100;
   localparam int SEC_DET_ON    = 'h120;
@@ -1495,6 +1496,10 @@ module sap_top_tb;
   // Test: register map
   // ==========================================================================
 
+  function automatic logic [18:0] detector_junk(int sector, int beam);
+    return {1'b1, 5'(beam + sector), 5'(1 + (beam % 23)), 8'(3 * beam + 1)};
+  endfunction
+
   task automatic test_regmap();
     logic [31:0] data;
     int          snapshots;
@@ -1563,6 +1568,17 @@ module sap_top_tb;
     reg_expect(top_address(TOP_CONTROL), 32'h1, "CONTROL written at 0xA01");
     reg_write_word(top_address(TOP_CONTROL), 32'h0);
     reg_expect(12'h901, 32'h0, "CONTROL at 0x901");
+
+    // Stale detector words, open gates included, must not reach the next ping
+    for (int s = 0; s < SECTORS; s++)
+      for (int b = 0; b < BEAMS; b++)
+        reg_write_word(sector_address(s, SEC_DETSTATE + b), 32'(detector_junk(s, b)));
+    for (int s = 0; s < SECTORS; s++) begin
+      reg_read_word(sector_address(s, SEC_DETSTATE + 9 * s), data);
+      if (data[18:0] !== detector_junk(s, 9 * s))
+        fail($sformatf("DETSTATE[%0d] of sector %0d reads 0x%05h, expected 0x%05h",
+                       9 * s, s, data[18:0], detector_junk(s, 9 * s)));
+    end
 
     // One ping, then the counters and status
     set_detector(8, 2);
