@@ -81,8 +81,8 @@ Handshakes
 
 Valid/ready ports (sector, configuration, sounding) transfer on a rising edge
 at which both are 1. A source holds its data and valid until the transfer.
-``sec_ready``, ``cfg_ready`` and ``sdg_valid`` are 0 while the logic behind them
-is in reset. The sounding stream follows AXI4-Stream: ``snd_tdata`` and
+``sec_ready``, ``cfg_ready``, ``sdg_valid`` and ``snd_tvalid`` are 0 while the
+logic behind them is in reset. The sounding stream follows AXI4-Stream: ``snd_tdata`` and
 ``snd_tlast`` are stable while ``snd_tvalid`` is 1 and ``snd_tready`` is 0.
 
 The register port is a four-phase handshake. The master raises ``reg_req``
@@ -90,7 +90,8 @@ with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until
 it sees ``reg_ack`` at 1. ``reg_rdata`` is valid while ``reg_ack`` is 1. The
 master then lowers ``reg_req``, and the top lowers ``reg_ack``. The master
 raises no new request until ``reg_ack`` is 0. ``reg_ack`` is 0 while
-``reg_rst_n`` is asserted.
+``reg_rst_n`` is asserted, and the master lowers ``reg_req`` during that reset.
+An access completes within 32 ``reg_clk`` cycles of its request.
 
 Sounding word
 =============
@@ -152,12 +153,13 @@ Sector configuration space
 --------------------------
 
 Each sector's configuration space is listed below. The beam table words are
-SRAM and have no reset value.
+SRAM, have no reset value and keep their contents through ``core_rst_n``.
 
 ======== ============= ==== ========= =========================================================
 Address  Name          Type Reset     Bits
 ======== ============= ==== ========= =========================================================
-0x000+b  STEP[b]       RW   none      beam table word: [15:0] steering step of beam b, b = 0..63
+0x000+b  STEP[b]       RW   none      beam table word: [15:0] steering step of beam b, b = 0..63;
+                                      [31:16] stored and read back, not used
 0x040+b  DETSTATE[b]   RW   none      beam table word: [7:0] t0, [12:8] len, [17:13] slot0,
                                       [18] open; written by the detector and used
                                       only while the beam's gate-valid flop is set
@@ -213,6 +215,9 @@ reg_rst_n alone during a register access   No ``reg_ack`` for that access. It ma
 core_rst_n alone during a ping             No sounding until the first strobe after
                                            strobe_enable is set again. Pings in the stores
                                            are lost.
+last strobe of a sector's data             A ping ended by a strobe, or one without a
+                                           complete snapshot, is closed when the sector's
+                                           next snapshot starts beamforming.
 strobe while the previous ping's snapshots The old snapshots finish under the old ping, which
 are still being beamformed                 then closes; the new ping starts with its snapshot 0.
 ========================================== ===================================================
