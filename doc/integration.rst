@@ -11,16 +11,16 @@ Chip integration receives ``sap_top`` as a hard block. ``make handoff`` builds
 its views, and those of ``sap_sector`` for reference, under
 ``build/handoff/``.
 
-============== ========================================== =====================================
-View           File                                       Use
-============== ========================================== =====================================
-layout         sap_top.gds                                merged with the partitions' layout
-abstract       sap_top.lef                                placement and routing at the chip
-timing         sap_top_{slow,typ,fast}.lib                one corner per file
-netlist        sap_top.v, sap_sector.v                    final netlists, scan stitched
-parasitics     sap_top_{slow,fast}.spef, sap_sector_*.spef extracted from the final layouts
-constraints    sap_top.sdc, sap_top_shift.sdc             functional and scan-shift modes
-============== ========================================== =====================================
+============== ============================================ =====================================
+View           File                                         Use
+============== ============================================ =====================================
+layout         sap_top.gds                                  merged with the partitions' layout
+abstract       sap_top.lef                                  placement and routing at the chip
+timing         sap_top_{slow,typ,fast}.lib                  one corner per file
+netlist        sap_top.v, sap_sector.v                      final netlists, scan stitched
+parasitics     sap_top_{slow,fast}.spef, sap_sector_*.spef  extracted from the final layouts
+constraints    sap_top.sdc, sap_top_shift.sdc               functional and scan-shift modes
+============== ============================================ =====================================
 
 Outline and layers
 ==================

@@ -136,18 +136,18 @@ Top registers
 
 The top's registers are listed below.
 
-====== =========== ==== ========= =========================================================
-Offset Name        Type Reset     Bits
-====== =========== ==== ========= =========================================================
-0x00   ID          RO   0x5A700001 identification
-0x01   CONTROL     RW   0         [0] strobe_enable: strobes are counted and passed on;
-                                  the ping counters are cleared only by core_rst_n
-0x02   DROPPED     RO   0         [15:0] pings dropped because their store was busy, saturating
-0x03   DISCARDED   RO   0         [15:0] soundings discarded for a stale ping number, saturating
-0x04   STATUS      RO   0         [3:0] oldest ping being assembled; [5:4] store 0 state;
-                                  [7:6] store 1 state (0 empty, 1 filling, 2 full, 3 streaming)
-0x05   SENT        RO   0         [15:0] pings sent on the stream, wrapping
-====== =========== ==== ========= =========================================================
+====== =========== ==== =========== =========================================================
+Offset Name        Type Reset       Bits
+====== =========== ==== =========== =========================================================
+0x00   ID          RO   0x5A700001  identification
+0x01   CONTROL     RW   0           [0] strobe_enable: strobes are counted and passed on;
+                                    the ping counters are cleared only by core_rst_n
+0x02   DROPPED     RO   0           [15:0] pings dropped because their store was busy, saturating
+0x03   DISCARDED   RO   0           [15:0] soundings discarded for a stale ping number, saturating
+0x04   STATUS      RO   0           [3:0] oldest ping being assembled; [5:4] store 0 state;
+                                    [7:6] store 1 state (0 empty, 1 filling, 2 full, 3 streaming)
+0x05   SENT        RO   0           [15:0] pings sent on the stream, wrapping
+====== =========== ==== =========== =========================================================
 
 Sector configuration space
 --------------------------
@@ -155,27 +155,27 @@ Sector configuration space
 Each sector's configuration space is listed below. The beam table words are
 SRAM, have no reset value and keep their contents through ``core_rst_n``.
 
-======== ============= ==== ========= =========================================================
-Address  Name          Type Reset     Bits
-======== ============= ==== ========= =========================================================
-0x000+b  STEP[b]       RW   none      beam table word: [15:0] steering step of beam b, b = 0..63;
-                                      [31:16] stored and read back, not used
-0x040+b  DETSTATE[b]   RW   none      beam table word: [7:0] t0, [12:8] len, [17:13] slot0,
-                                      [18] open; written by the detector and used
-                                      only while the beam's gate-valid flop is set
-0x080+i  SPARE[i]      RW   none      beam table words 0x80 to 0xFF, not used by the datapath
-0x100+n  SHADE[n]      RW   0xFFFF    [15:0] shading of element n, n = 0..31
-0x120    DET_ON        RW   0x01000   [17:0] amplitude at which a gate opens
-0x121    DET_OFF       RW   0x00800   [17:0] amplitude below which an open gate closes
-0x122    DET_BLANK     RW   2         [7:0] first snapshot index at which a gate may open
-0x123    WINDOW        RW   64        [7:0] listening window in snapshots, 0 meaning 256
-0x124    STATUS        RO   0         [3:0] ping of the last strobe; [4] a strobe was seen;
-                                      [5] search queue overflow, sticky; [15:8] sidx of the
-                                      last beamformed snapshot
-0x125    STALLS        RO   0         [15:0] lane stall cycles in the last beamformed snapshot
-0x126    SNAPSHOTS     RO   0         [15:0] snapshots beamformed since reset, wrapping
-0x127    ID            RO   0x5A5C0000 + LANES
-======== ============= ==== ========= =========================================================
+======== ============= ==== ================== =========================================================
+Address  Name          Type Reset              Bits
+======== ============= ==== ================== =========================================================
+0x000+b  STEP[b]       RW   none               beam table word: [15:0] steering step of beam b, b = 0..63;
+                                               [31:16] stored and read back, not used
+0x040+b  DETSTATE[b]   RW   none               beam table word: [7:0] t0, [12:8] len, [17:13] slot0,
+                                               [18] open; written by the detector and used
+                                               only while the beam's gate-valid flop is set
+0x080+i  SPARE[i]      RW   none               beam table words 0x80 to 0xFF, not used by the datapath
+0x100+n  SHADE[n]      RW   0xFFFF             [15:0] shading of element n, n = 0..31
+0x120    DET_ON        RW   0x01000            [17:0] amplitude at which a gate opens
+0x121    DET_OFF       RW   0x00800            [17:0] amplitude below which an open gate closes
+0x122    DET_BLANK     RW   2                  [7:0] first snapshot index at which a gate may open
+0x123    WINDOW        RW   64                 [7:0] listening window in snapshots, 0 meaning 256
+0x124    STATUS        RO   0                  [3:0] ping of the last strobe; [4] a strobe was seen;
+                                               [5] search queue overflow, sticky; [15:8] sidx of the
+                                               last beamformed snapshot
+0x125    STALLS        RO   0                  [15:0] lane stall cycles in the last beamformed snapshot
+0x126    SNAPSHOTS     RO   0                  [15:0] snapshots beamformed since reset, wrapping
+0x127    ID            RO   0x5A5C0000+LANES   identification, LANES in [3:0]
+======== ============= ==== ================== =========================================================
 
 Where requests meet
 ===================

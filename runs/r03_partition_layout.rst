@@ -1,6 +1,6 @@
-====================================
+=======================================
 Run 3: sap_sector from floorplan to GDS
-====================================
+=======================================
 
 The partition was taken from the synthesized netlist of run 1 (with the fix
 of run 2) through floorplan, scan swap, grid, global placement, stitching of

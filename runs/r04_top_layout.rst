@@ -1,6 +1,6 @@
-==============================
+================================
 Run 4: sap_top placed and routed
-==============================
+================================
 
 The top was built on the partition's abstract (LEF and one Liberty view per
 corner, each written in a session of its own) from the routed partition of
