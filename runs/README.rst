@@ -1,0 +1,22 @@
+===========
+Run Records
+===========
+
+Every run that decided something is listed below, with its record. Slacks are
+at the slow corner in ``func`` (setup) and at the fast corner (hold), in ns.
+Area is the standard-cell area of the level's own logic. A dash marks a
+figure that the stage does not give.
+
+=== ================================ =========== ======== ====== ====== ======== ===== ============ ================================
+Run Level and change                 Stage       WNS      TNS    Hold   Overflow DRC   Area um2     Record
+=== ================================ =========== ======== ====== ====== ======== ===== ============ ================================
+1   sap_sector, first synthesis      synthesis   -1.46    -115.5 -      -        -     534,811      r01_first_synthesis.rst
+2   sap_sector, ready path fixed     placement   +1.394   0      -      -        -     -            r02_ready_path.rst
+3   sap_sector, full layout          GDS         +1.329   0      +0.06  small    0     663,140      r03_partition_layout.rst
+4   sap_top, on the abstract         GDS         +1.893   0      +0.32  small    0     131,089      r04_top_layout.rst
+5   sap_sector, whole sign-off       sign-off    +1.318   0      +0.059 -        0     663,140      r05_partition_signoff.rst
+=== ================================ =========== ======== ====== ====== ======== ===== ============ ================================
+
+The synthesis slack of run 1 is an estimate before any repair, with wires by
+fan-out. Overflow marked small is a few global-route tiles at one or two
+tracks over capacity, which detailed routing cleared.
