@@ -73,7 +73,8 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci clean
+.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci pictures clean \
+        check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
 # Memory views
@@ -235,6 +236,22 @@ $(RESULTS)/equiv/report.json: $(STAMPS)/equiv
 $(STAMPS)/equiv: $(RESULTS)/3_place.def FORCE
 	$(call stamp,$@,$(RESULTS)/3_place.v $(RTL) scripts/drop_ports.py tools/tools.mk,$(TOOL_VERSIONS))
 
+# Each series bank's clock pin and output registers on one branch of their own
+check-bank-branch: $(RESULTS)/6_final.def
+	$(call pnr_cmd,scripts/check_bank_branch.tcl,$(LOGS)/6_final.bank_branch.log)
+	cat $(REPORTS)/6_final.bank_branch.txt
+
+# A bank register moved onto a foreign clock leaf must fail the check
+check-bank-branch-fails: $(RESULTS)/6_final.def
+	status=0; ( BRANCH_CASE=tests/cases/bank_branch_bad.tcl BRANCH_REPORT=$(REPORTS)/6_final.bank_branch_bad.txt \
+	  $(call pnr_cmd,scripts/check_bank_branch.tcl,$(LOGS)/6_final.bank_branch_bad.log) ) > /dev/null || status=$$?; test $$status -ne 0
+	grep -E '^FAIL bank0: .* also clocks [0-9]+ other sinks' $(REPORTS)/6_final.bank_branch_bad.txt
+	! grep '^FAIL bank1' $(REPORTS)/6_final.bank_branch_bad.txt
+
+sram-hold: $(RESULTS)/6_final.def
+	$(call pnr_cmd,scripts/sram_hold.tcl,$(LOGS)/6_final.sram_hold.log)
+	cat $(REPORTS)/6_final.sram_hold.txt
+
 ci-flow: place check-floorplan withdrawn equiv
 	$(MAKE) -s check-floorplan-fails
 
@@ -242,6 +259,14 @@ check-floorplan-fails: views
 	status=0; $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
 	  > $(BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
+
+# Layout pictures for the documents, from the final DEFs
+pictures:
+	mkdir -p doc/figures
+	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS= PICTURE_DEF=$(BUILD)/sap_sector/6_final.def \
+	  PICTURE_WIDTH=500 PICTURE_PNG=doc/figures/sap_sector.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_sector.log 2>&1
+	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS=$(BUILD)/sap_sector/views/sap_sector.lef PICTURE_DEF=$(BUILD)/sap_top/6_final.def \
+	  PICTURE_WIDTH=800 PICTURE_PNG=doc/figures/sap_top.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_top.log 2>&1
 
 # Continuous integration: function, partition flow to placement, constraints
 ci:

@@ -15,9 +15,5 @@ foreach lef [split [string trim $::env(PICTURE_LEFS)]] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only, with the power straps; signal wires hide the plan
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Misc/Instances/names" visible false
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
 exit

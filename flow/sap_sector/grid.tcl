@@ -3,6 +3,27 @@
 # ============================================================================
 
 # ============================================================================
+# Edge rows
+# ============================================================================
+
+# The core reaches the die edge, so the rails of the south and north rows,
+# and their via stacks up to TopMetal1, would stand up to 0.63 um outside
+# the outline, and the partition's abstract would carry them as
+# obstructions in front of the sector pins. Those two rows are taken out,
+# the core is drawn in by a row at both edges, and the straps end at the
+# die edge.
+set design [ord::get_db_block]
+set die    [$design getDieArea]
+foreach row [$design getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+set inset [ord::microns_to_dbu $row_height]
+$design setCoreArea [odb::Rect [$die xMin] [expr {[$die yMin] + $inset}] [$die xMax] [expr {[$die yMax] - $inset}]]
+
+# ============================================================================
 # Supply connections
 # ============================================================================
 
@@ -25,7 +46,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stand over the memories only.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset \
+  -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ============================================================================
