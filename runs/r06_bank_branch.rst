@@ -1,6 +1,6 @@
-=============================================
-Run 5: sap_sector with series bank branches
-=============================================
+===========================================
+Run 6: sap_sector with series bank branches
+===========================================
 
 The partition of run 3 was built again from floorplan to GDS with 4 threads.
 Each series bank now has a clock branch of its own (review finding R10), the
