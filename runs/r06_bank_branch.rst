@@ -55,7 +55,7 @@ corner, on the layout tool's extraction of the routed design. The offset is
 the arrival at A_CLK less that at each register.
 
 ===================================== ======================= =====================
-Figure                                Run 3                   Run 5
+Figure                                Run 3                   Run 6
 ===================================== ======================= =====================
 sinks behind the branch, not a bank's 3,102 (both banks)      0
 cells of the branch                   none                    24 (bank0), 23 (bank1)
