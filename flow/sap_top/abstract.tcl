@@ -39,11 +39,15 @@ read_db $source
 # Physical abstract
 # ============================================================================
 
-# Metal1 to Metal5 are closed over the whole partition. Its TopMetal1 holds
-# only the supply straps, which are its pins, so that layer's cover is taken
-# out: the top's straps lie on the pins and its wires pass between them.
+# Metal1 to Metal5 are closed over the partition but for a band along its
+# edges, where they keep their own shapes. A cover over the whole partition
+# also covers its signal pins, which the top's wires then cannot reach. Its
+# TopMetal1 holds only the supply straps, which are its pins, so that layer's
+# cover is taken out: the top's straps lie on the pins and its wires pass
+# between them.
+set edge_band 2.0
 if {$corner eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $output.full
+  write_abstract_lef -bloat_factor 10 -edge_detail $edge_band $output.full
   set lines {}
   set in_cover 0
   set on_top_metal 0

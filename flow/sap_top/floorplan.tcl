@@ -118,9 +118,10 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 # ============================================================================
 
 # Cells stand in the south margin and in the band above the corridor only,
-# and not in the keep-out nor beside the memories
+# and not in the keep-out nor beside the memories. The cells' wells and
+# implants reach past their outlines, so rows stop short of the keep-out.
 clear_rows 0 $partition_y $die_width $band_y
-clear_rows $keepout_x $keepout_y $die_width $die_height
+clear_rows [expr {$keepout_x - $keepout_margin}] [expr {$keepout_y - $keepout_margin}] $die_width $die_height
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # ============================================================================

@@ -65,6 +65,48 @@ $(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEW
 	$(call abstract_cmd,$*,$@)
 
 # ============================================================================
+# Flat timing
+# ============================================================================
+
+TOP_BLOCK      := sap_top
+TOP_RESULTS    := $(BUILD)/$(TOP_BLOCK)
+PARTITION_LEFS := $(foreach m,$(MEMORIES),$(VIEWS)/lef/$(m).lef)
+
+.PHONY: flat-timing
+
+# Each level's final database extracted on its own, so that the partition's
+# parasitics serve every copy
+# $(call extract_cmd,RESULTS,LEFS)
+define extract_cmd
+mkdir -p $(1)/logs
+EXTRACT_SOURCE=$(1)/6_final.odb EXTRACT_OUTPUT=$(1)/6_final.spef EXTRACT_LEFS='$(2)' \
+$(call pnr_cmd,flow/sap_top/extract.tcl,$(1)/logs/6_final.spef.log)
+endef
+
+$(PARTITION_RESULTS)/6_final.spef: $(PARTITION_RESULTS)/stamps/spef
+	$(call extract_cmd,$(PARTITION_RESULTS),$(PARTITION_LEFS))
+
+$(PARTITION_RESULTS)/stamps/spef: FORCE
+	$(call stamp,$@,$(PARTITION_RESULTS)/6_final.odb flow/sap_top/extract.tcl,$(TOOL_VERSIONS))
+
+$(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/stamps/spef
+	$(call extract_cmd,$(TOP_RESULTS),$(PARTITION_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef)
+
+$(TOP_RESULTS)/stamps/spef: FORCE
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(PARTITION_VIEWS)/$(PARTITION).lef flow/sap_top/extract.tcl,$(TOOL_VERSIONS))
+
+# The top with its partitions as their netlists and parasitics, at the slow
+# and fast corners of func
+flat-timing: $(PARTITION_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.spef
+	mkdir -p $(TOP_RESULTS)/reports $(TOP_RESULTS)/logs
+	FLAT_TOP=$(TOP_BLOCK) FLAT_PARTITION=$(PARTITION) FLAT_SDC=constraints/$(TOP_BLOCK).sdc FLAT_MEMORY_VIEWS=$(VIEWS) \
+	FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	FLAT_PARTITION_NETLIST=$(PARTITION_RESULTS)/6_final.v FLAT_PARTITION_SPEF=$(PARTITION_RESULTS)/6_final.spef \
+	FLAT_REPORT=$(TOP_RESULTS)/reports/flat_timing.txt \
+	$(call pnr_cmd,scripts/flat_timing.tcl,$(TOP_RESULTS)/logs/flat_timing.log)
+	head -6 $(TOP_RESULTS)/reports/flat_timing.txt
+
+# ============================================================================
 # Top stages
 # ============================================================================
 
@@ -96,6 +138,25 @@ $(addprefix $(RESULTS)/,1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1
 # so they are stitched by a script of the top's own
 $(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch
 	$(call pnr_cmd,flow/sap_top/stitch.tcl,$(LOGS)/3_2_stitch.log)
+
+# Port buffers and diodes at the partitions' pins ahead of the common
+# routing steps
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(call pnr_cmd,flow/sap_top/route.tcl,$(LOGS)/5_route.log)
+
+# The partitions' layouts come from their own GDS, merged cell by cell so
+# that no cell is drawn twice; the memories' bit cells are empty by design
+$(RESULTS)/6_final.gds: $(STAMPS)/stream
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
+	  $(PLATFORM)/sg13g2.lyt > $(RESULTS)/6_final.lyt
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files=$(PARTITION_RESULTS)/6_final.gds \
+	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_.*' \
+	  -r flow/sap_top/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
+
+$(STAMPS)/stream: $(RESULTS)/6_final.def FORCE
+	$(call stamp,$@,$(RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(MEMORY_GDS) flow/sap_top/stream.py,$(MEMORY_LEFS))
 
 # Distance from each core-domain port to its register
 place: $(REPORTS)/3_place.ports.txt

@@ -26,6 +26,7 @@ set corridor         60.0
 # corner
 set keepout_width    0.2
 set keepout_height   [expr {1.0 / 3.0}]
+set keepout_margin   1.0
 
 # ============================================================================
 # Macros
@@ -125,5 +126,7 @@ set fence_density    0.6
 # Timing repair
 # ============================================================================
 
+# Of the hold margin into the sounding stores, the detailed route and
+# sign-off's fast corner, which takes the least RC, use up to 0.15 ns
 set setup_margin     0.0
-set hold_margin      0.1
+set hold_margin      0.2
