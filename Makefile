@@ -73,7 +73,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci pictures clean \
+.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci pictures handoff signoff clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -267,6 +267,48 @@ pictures:
 	  PICTURE_WIDTH=500 PICTURE_PNG=doc/figures/sap_sector.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_sector.log 2>&1
 	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS=$(BUILD)/sap_sector/views/sap_sector.lef PICTURE_DEF=$(BUILD)/sap_top/6_final.def \
 	  PICTURE_WIDTH=800 PICTURE_PNG=doc/figures/sap_top.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_top.log 2>&1
+
+# Every level from the checkout to GDS, its sign-off and the own checks,
+# one whole sign-off at a time
+signoff:
+	$(MAKE) final BLOCK=sap_sector
+	$(MAKE) check-bank-branch check-bank-branch-fails sram-hold
+	signoff run signoff/sap_sector.toml -j $(THREADS)
+	$(MAKE) abstract
+	$(MAKE) final BLOCK=sap_top
+	signoff run signoff/sap_top.toml -j $(THREADS)
+	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails
+	$(MAKE) handoff
+
+# Hand-off views of both levels from their final layouts
+HANDOFF := $(BUILD)/handoff
+
+# $(call handoff_cmd,CORNER,OUTPUT)
+define handoff_cmd
+HANDOFF_BLOCK=sap_top HANDOFF_SOURCE=$(BUILD)/sap_top/6_final.odb HANDOFF_SDC=$(HANDOFF)/sap_top.views.sdc \
+HANDOFF_CORNER=$(1) HANDOFF_OUTPUT=$(2) FLOW_VIEWS=$(BUILD)/sap_top/views \
+$(call pnr_cmd,flow/common/handoff.tcl,$(HANDOFF)/logs/$(notdir $(2)).log)
+endef
+
+handoff: $(BUILD)/sap_top/6_final.gds $(BUILD)/sap_top/6_final.spef $(BUILD)/sap_sector/6_final.spef
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
+	cp $(BUILD)/sap_top/6_final.gds  $(HANDOFF)/sap_top.gds
+	cp $(BUILD)/sap_top/6_final.v    $(HANDOFF)/sap_top.v
+	cp $(BUILD)/sap_top/6_final.spef $(HANDOFF)/sap_top.spef
+	cp constraints/sap_top.sdc constraints/sap_top_shift.sdc $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/sap_top.sdc > $(HANDOFF)/sap_top.views.sdc
+	$(call handoff_cmd,lef,$(HANDOFF)/sap_top.lef)
+	$(call handoff_cmd,slow,$(HANDOFF)/sap_top_slow.lib)
+	$(call handoff_cmd,typ,$(HANDOFF)/sap_top_typ.lib)
+	$(call handoff_cmd,fast,$(HANDOFF)/sap_top_fast.lib)
+	cp $(BUILD)/sap_sector/6_final.gds  $(HANDOFF)/sap_sector.gds
+	cp $(BUILD)/sap_sector/6_final.v    $(HANDOFF)/sap_sector.v
+	cp $(BUILD)/sap_sector/6_final.spef $(HANDOFF)/sap_sector.spef
+	cp $(BUILD)/sap_sector/views/sap_sector.lef $(HANDOFF)/
+	for corner in slow typ fast; do cp $(BUILD)/sap_sector/views/sap_sector_$$corner.lib $(HANDOFF)/; done
+	cp constraints/sap_sector.sdc constraints/sap_sector_shift.sdc $(HANDOFF)/
+	rm $(HANDOFF)/sap_top.views.sdc
+	cd $(HANDOFF) && ls -l *.gds *.lef *.lib *.v *.spef *.sdc
 
 # Continuous integration: function, partition flow to placement, constraints
 ci:

@@ -18,7 +18,8 @@ layout         sap_top.gds                                  merged with the part
 abstract       sap_top.lef                                  placement and routing at the chip
 timing         sap_top_{slow,typ,fast}.lib                  one corner per file
 netlist        sap_top.v, sap_sector.v                      final netlists, scan stitched
-parasitics     sap_top_{slow,fast}.spef, sap_sector_*.spef  extracted from the final layouts
+abstract       sap_sector.lef, sap_sector_*.lib             the partition's views, for reference
+parasitics     sap_top.spef, sap_sector.spef                extracted from the final layouts
 constraints    sap_top.sdc, sap_top_shift.sdc               functional and scan-shift modes
 ============== ============================================ =====================================
 
