@@ -264,7 +264,7 @@ check-floorplan-fails: views
 pictures:
 	mkdir -p doc/figures
 	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS= PICTURE_DEF=$(BUILD)/sap_sector/6_final.def \
-	  PICTURE_WIDTH=500 PICTURE_PNG=doc/figures/sap_sector.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_sector.log 2>&1
+	  PICTURE_WIDTH=360 PICTURE_PNG=doc/figures/sap_sector.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_sector.log 2>&1
 	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS=$(BUILD)/sap_sector/views/sap_sector.lef PICTURE_DEF=$(BUILD)/sap_top/6_final.def \
 	  PICTURE_WIDTH=800 PICTURE_PNG=doc/figures/sap_top.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_top.log 2>&1
 
