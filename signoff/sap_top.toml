@@ -58,6 +58,15 @@ reason = "the top's own chains are stitched by placement after the first global 
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 
+# Each partition releases the core reset through its own two-flop
+# synchronizer, which the partition's own sign-off checks as a reset scheme
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_sector0.core_rst_n", "u_sector1.core_rst_n", "u_sector2.core_rst_n", "u_sector3.core_rst_n"]
+modes  = ["func"]
+reason = "the partitions synchronize core_rst_n inside, checked by their own sign-off"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
