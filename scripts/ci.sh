@@ -54,8 +54,8 @@ golden() {
 check golden_vectors     golden
 
 # Function at both levels
-check function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
-check function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
+check function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
+check function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
 
 # Partition flow through global placement, equivalence and own checks
 check flow_sap_sector     make ci-flow BLOCK=sap_sector THREADS="$THREADS"

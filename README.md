@@ -61,7 +61,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check, `signoff run --only lock,design,bench,mutants`
+It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the partition's flow through placement with the floorplan
 check and the equivalence proof, the top's placement, the withdrawn-shape
 count, the scan shift and four-state simulations with their failing cases,
