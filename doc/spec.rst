@@ -574,3 +574,13 @@ sector port for longer than a snapshot. The testbench's sustained workload
 prints ``FIGURE snapshot_cycles N``, the mean core cycles per accepted
 snapshot with the sector ports always offering data, which must be at most
 2,560.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7001770. At that commit the partition
+synthesizes to 33,197 cells with 534,811 um2 of standard cells and
+627,870 um2 of macros, which sets the partition outline of 1,286.88 x
+1,704.78 um and, with the rules of the top floorplan, the top outline of
+5,412.96 x 2,706.48 um. A later change of the RTL names in its commit the
+report, review finding or failing test that calls for it.
