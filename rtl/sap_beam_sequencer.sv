@@ -11,7 +11,7 @@ module sap_beam_sequencer #(
   input  logic [1:0]              half_full,
   input  logic [1:0][3:0]         half_ping,
   input  logic [1:0][7:0]         half_sidx,
-  input  logic [1:0][3:0]         half_empty_pings,
+  input  logic [1:0][7:0]         half_empty_pings,
   output logic                    release_valid,
   output logic                    release_half,
   output logic                    read_valid,
@@ -68,7 +68,7 @@ module sap_beam_sequencer #(
   logic [3:0]  current_ping;
   logic        sweep_busy;
   logic        close_pending;
-  logic [3:0]  empty_left;
+  logic [7:0]  empty_left;
   logic [15:0] stall_count;
 
   logic [5:0]  token_valid;
@@ -154,12 +154,12 @@ module sap_beam_sequencer #(
               sweep_empty   <= 1'b0;
               sweep_ping    <= current_ping;
               close_pending <= 1'b0;
-            end else if (empty_left != 4'd0) begin
+            end else if (empty_left != 8'd0) begin
               sweep_start <= 1'b1;
               sweep_busy  <= 1'b1;
               sweep_empty <= 1'b1;
-              sweep_ping  <= half_ping[half] - empty_left;
-              empty_left  <= empty_left - 4'd1;
+              sweep_ping  <= half_ping[half] - empty_left[3:0];
+              empty_left  <= empty_left - 8'd1;
             end else begin
               state        <= RUN;
               ping_open    <= 1'b1;

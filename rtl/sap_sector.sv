@@ -56,7 +56,7 @@ module sap_sector #(
   logic [1:0]       half_full;
   logic [1:0][3:0]  half_ping;
   logic [1:0][7:0]  half_sidx;
-  logic [1:0][3:0]  half_empty_pings;
+  logic [1:0][7:0]  half_empty_pings;
   logic             release_valid;
   logic             release_half;
   logic             read_valid;

@@ -15,7 +15,7 @@ module sap_snapshot_buffer (
   output logic [1:0]      half_full,
   output logic [1:0][3:0] half_ping,
   output logic [1:0][7:0] half_sidx,
-  output logic [1:0][3:0] half_empty_pings,
+  output logic [1:0][7:0] half_empty_pings,
   input  logic            release_valid,
   input  logic            release_half,
 
@@ -65,7 +65,7 @@ module sap_snapshot_buffer (
   logic [3:0] ping;
   logic [7:0] sidx;
   logic       ping_has_snapshot;
-  logic [3:0] empty_pings;
+  logic [7:0] empty_pings;
 
   assign beat          = delay_valid[3];
   assign counting      = beat & (active | txs_strobe);
@@ -87,8 +87,8 @@ module sap_snapshot_buffer (
       ping              <= txs_ping;
       sidx              <= '0;
       ping_has_snapshot <= 1'b0;
-      if (active && !ping_has_snapshot && empty_pings != 4'd15) begin
-        empty_pings <= empty_pings + 4'd1;
+      if (active && !ping_has_snapshot && empty_pings != 8'd255) begin
+        empty_pings <= empty_pings + 8'd1;
       end
     end else if (counting) begin
       element <= element + 5'd1;
