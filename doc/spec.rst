@@ -261,7 +261,7 @@ the detector closes the old ping in a sweep over the 64 beams: each beam not
 yet CLOSED is queued, truncated if OPEN and as no detection if IDLE. A ping
 that ends before any of its snapshots is complete (two strobes close together)
 is closed by a sweep of its own, in which all 64 beams are queued as no
-detection. Such a sweep runs when the sector's next snapshot starts
+detection. Up to 255 such pings in a row are closed, each by its own sweep. Such a sweep runs when the sector's next snapshot starts
 beamforming, so a sector that receives no data holds up the top's assembly of
 that ping until data arrives. The lanes wait for the sweeps, which cost at most about 200 cycles
 once per ping, and a sweep waits when the queue is full.
@@ -578,7 +578,8 @@ snapshot with the sector ports always offering data, which must be at most
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7001770. At that commit the partition
+The RTL was frozen at commit 7001770, and changed once since, for a failing
+test (the empty-ping count, in the run records). At that commit the partition
 synthesizes to 33,197 cells with 534,811 um2 of standard cells and
 627,870 um2 of macros, which sets the partition outline of 1,286.88 x
 1,704.78 um and, with the rules of the top floorplan, the top outline of
