@@ -8,6 +8,8 @@ open_stage 2_3_pdn
 # A buffer at each switching port; the scan ports get theirs with the chains
 buffer_ports -inputs -outputs
 
+hold_block_nets
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 save_stage 3_1_global

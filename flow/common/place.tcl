@@ -15,6 +15,8 @@ global_placement -incremental -timing_driven -density $place_density -random_see
 # Repair
 # ============================================================================
 
+hold_block_nets
+
 # Scan enable and test mode are held by case analysis, and only -case_ports
 # gives their nets a buffer tree
 estimate_parasitics -placement

@@ -91,3 +91,24 @@ proc save_timing_report {name} {
   report_checks -path_delay max -corner slow -group_path_count 3 -sort_by_slack -fields {slew capacitance fanout} -digits 3 >> $file
   report_worst_slack -max -digits 3
 }
+
+# ============================================================================
+# Held nets
+# ============================================================================
+
+# Nets that the block holds out of every repair and buffering, such as an
+# SRAM's outputs into the registers at its pins, which must see no logic
+# between
+proc hold_block_nets {} {
+  if {![info exists ::held_output_pins]} return
+  foreach {master pins} $::held_output_pins {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] ne $master} continue
+      foreach iterm [$inst getITerms] {
+        if {[string match $pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+    }
+  }
+}

@@ -24,6 +24,9 @@ set bank_master      RM_IHPSG13_1P_1024x64_c2_bm_bist
 set bank0_pattern    *bank0*
 set bank1_pattern    *bank1*
 
+# The banks' outputs reach their registers with nothing between
+set held_output_pins [list $bank_master A_DOUT*]
+
 # ============================================================================
 # Pins
 # ============================================================================
