@@ -16,6 +16,8 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 4   sap_top, on the abstract         GDS         +1.893   0      +0.32  small    0     131,089      r04_top_layout.rst
 5   sap_sector, whole sign-off       sign-off    +1.318   0      +0.059 -        0     663,140      r05_partition_signoff.rst
 6   sap_sector, bank clock branches  GDS         +1.358   0      +0.060 small    0     -            r06_bank_branch.rst
+7   sap_top, whole sign-off          sign-off    +1.049   0      +0.117 -        0     -            r07_top_signoff.rst
+8   both, empty-ping count widened   GDS         +1.372   0      +0.037 small    0     -            r08_empty_pings.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
