@@ -134,3 +134,13 @@ scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes each reset from its port, held by the tester during shift"
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's extra rules take over an hour on this 14.6 mm2 die. They run at
+# the partition, whose layout the top merges unchanged, and the release bar
+# leaves them out above 10,000 cells as well.
+[decks]
+extra_rules = false
