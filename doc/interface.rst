@@ -173,6 +173,7 @@ Address  Name          Type Reset              Bits
                                                [5] search queue overflow, sticky; [15:8] sidx of the
                                                last beamformed snapshot
 0x125    STALLS        RO   0                  [15:0] lane stall cycles in the last beamformed snapshot
+                                               (every sector write while it was beamformed)
 0x126    SNAPSHOTS     RO   0                  [15:0] snapshots beamformed since reset, wrapping
 0x127    ID            RO   0x5A5C0000+LANES   identification, LANES in [3:0]
 ======== ============= ==== ================== =========================================================

@@ -3,7 +3,8 @@ Run 8: sixteen empty pings in a row
 =======================================
 
 A bench run written to answer a surviving mutant (the saturation of the
-empty-ping count) sent 16 strobes with no complete snapshot between them.
+empty-ping count) sent 16 strobes with no complete snapshot between them. It
+was first part of ``test=ping_edges`` and now ends ``test=backpressure``.
 
 .. code-block:: text
 

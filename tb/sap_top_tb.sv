@@ -530,9 +530,23 @@ module sap_top_tb;
 
   int  tready_percent;
   bit  tready_hold_low;
+  bit  tready_last_stall;
+  bit  last_stall_done;
+  int  last_stall_left;
 
+  // A stall taken when word 254 of a ping is due leaves the last word in
+  // the formatter's skid register, which must carry snd_tlast as well
   always @(negedge core_clk) begin
-    if (tready_hold_low)
+    if (stream_words.size() != PING_WORDS - 2) begin
+      last_stall_done = 0;
+    end else if (tready_last_stall && !last_stall_done) begin
+      last_stall_done = 1;
+      last_stall_left = 4;
+    end
+    if (last_stall_left > 0) begin
+      last_stall_left = last_stall_left - 1;
+      snd_tready <= 1'b0;
+    end else if (tready_hold_low)
       snd_tready <= 1'b0;
     else if (tready_percent >= 100)
       snd_tready <= 1'b1;
@@ -1116,7 +1130,8 @@ module sap_top_tb;
     int between [4];
     between = '{0, 5, 31, 12};
 
-    tready_percent = 70;
+    tready_percent    = 70;
+    tready_last_stall = 1;
     set_detector(8, 2);
 
     // Echo across the window end, mid-water target, a gate opening on the last snapshot
@@ -1154,11 +1169,31 @@ module sap_top_tb;
       wait_drained(s);
     wait_stream(30000);
     check_counters(5, 0);
+
+    // A ping longer than a window of 256 snapshots, closed by the window end
+    for (int s = 0; s < SECTORS; s++) begin
+      reg_write_word(sector_address(s, SEC_WINDOW), 32'h0);
+      add_bottom(s, 5, real'(21 + 11 * s) + 0.3, 251, 9, 6000.0);
+      add_bottom(s, 5, real'(44 + 5 * s) + 0.6, 240, 6, 6000.0);
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      push_ping(s, 258, 0, 0, 0, 1);
+      push_wait(s);
+      proceed[s] = 1;
+    end
+    for (int s = 0; s < SECTORS; s++)
+      wait_drained(s);
+    wait_stream(30000);
+    check_counters(6, 0);
+    for (int s = 0; s < SECTORS; s++)
+      reg_expect(sector_address(s, SEC_STATUS), 32'h0000_FF15, "sector STATUS after 258 snapshots");
   endtask
 
   // ==========================================================================
   // Test: stream back-pressure
   // ==========================================================================
+
+  localparam int EMPTY_PINGS = 16;
 
   task automatic test_backpressure();
     localparam int PINGS = 6;
@@ -1192,6 +1227,24 @@ module sap_top_tb;
       wait_drained(s);
     wait_stream(30000);
     check_counters(PINGS - 1, 1);
+
+    // Sixteen pings in a row without a complete snapshot, some with a few
+    // beats, closed when the ping after them starts beamforming. The stores
+    // cannot keep up with pings that close this fast, so some are dropped.
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int p = 0; p < EMPTY_PINGS; p++) begin
+        push_strobe(s, 1, 1'b0);
+        push_beats(s, (p % 3 == 1) ? 5 + s : 0, 0);
+        push_idle(s, 40);
+      end
+      push_ping(s, 8, 0, 0, 0, 1);
+      push_wait(s);
+      proceed[s] = 1;
+    end
+    for (int s = 0; s < SECTORS; s++)
+      wait_drained(s);
+    wait_stream(30000);
+    check_counters(board.streamed, board.skipped);
   endtask
 
   // ==========================================================================
@@ -1603,6 +1656,10 @@ module sap_top_tb;
       if (snapshots != 9)
         fail($sformatf("SNAPSHOTS of sector %0d reads %0d, 9 expected", s, snapshots));
       reg_expect(sector_address(s, SEC_STATUS), 32'h0000_0810, "sector STATUS after one ping");
+
+      // The five spare beats wait for the half that snapshot 7 frees, so
+      // each of them is written while snapshot 8 is formed
+      reg_expect(sector_address(s, SEC_STALLS), 32'd5, "STALLS after one ping");
     end
   endtask
 
@@ -1642,31 +1699,84 @@ module sap_top_tb;
       wait_drained(s);
     wait_stream(30000);
     check_counters(1, 0);
+    step_offsets();
+  endtask
+
+  // Each snapshot of this ping completes one cycle later than the one before,
+  // counted from the end of the previous snapshot's beamforming, which takes
+  // 2,048 / LANES read cycles and one stall per element write. The first
+  // beam of each snapshot therefore starts at every offset from the
+  // detector's beam table accesses for the last beam of the snapshot before.
+  // Beams 0 and 63 look at the echo and beam 1 at a null of it.
+  localparam int OFFSET_TRIES = 16;
+
+  task automatic step_offsets();
+    logic [31:0] data;
+    int          reads;
+    int          spacing;
+    int          last_delay;
+
+    reg_read_word(sector_address(0, SEC_ID), data);
+    reads      = (data[1:0] == 2'd2) ? 1024 : 2048;
+    spacing    = reads / ELEMENTS - 4;
+    last_delay = reads + ELEMENTS - 1 - 100 - (ELEMENTS - 2) * spacing;
+    for (int s = 0; s < SECTORS; s++) begin
+      reg_write_word(sector_address(s, SEC_STEP + 0), 32'h0000);
+      reg_write_word(sector_address(s, SEC_STEP + 1), 32'h8000);
+      reg_write_word(sector_address(s, SEC_STEP + 63), 32'h0000);
+      reg_write_word(sector_address(s, SEC_DET_BLANK), 32'h0);
+      add_echo(s, 2, 0.0, 0, OFFSET_TRIES + 2, 5000.0, 7.3 + 0.4 * real'(s), 0.03);
+    end
+
+    // The lanes wait for the third snapshot, since the sweep of the ping
+    // before has delayed the first
+    for (int s = 0; s < SECTORS; s++) begin
+      push_strobe(s, 1, 1'b1);
+      push_beats(s, 2 * ELEMENTS, 0);
+      for (int j = 0; j <= OFFSET_TRIES; j++) begin
+        push_idle(s, 100);
+        push_beats(s, ELEMENTS - 1, spacing - 1);
+        push_idle(s, (j == 0) ? last_delay + 300 : last_delay - 1 + j);
+        push_beats(s, 1, 0);
+      end
+      push_ping(s, 1, 0, 0, 0, 1);
+      push_wait(s);
+      proceed[s] = 1;
+    end
+    for (int s = 0; s < SECTORS; s++)
+      wait_drained(s);
+    wait_stream(30000);
+    check_counters(3, 0);
   endtask
 
   // ==========================================================================
   // Test: late strobe
   // ==========================================================================
 
-  task automatic test_late_strobe();
-    fan_spacing = 8;
-    fan_centre  = 32;
-    tapered     = 1;
-    set_detector(24, 0);
+  localparam int SWEEP_PINGS = 12;
 
-    // Gates open from snapshot 0 to the next strobe on every beam, so that the
-    // search still reads the old ping while the new ping's first snapshots are stored
-    for (int s = 0; s < SECTORS; s++) begin
-      add_echo(s, 0, 0.0, 0, 30, 5000.0, 9.3 + 0.2 * real'(s), 0.03);
-      add_echo(s, 0, 420.0, 4, 3, 2500.0, 5.0, 0.05);
-      add_echo(s, 1, 0.0, 0, 12, 5000.0, 5.1 + 0.3 * real'(s), -0.045);
-      add_echo(s, 1, -380.0, 3, 4, 2500.0, 4.4, 0.06);
-      add_echo(s, 2, 0.0, 1, 2, 6000.0, 1.6, 0.05);
-      add_echo(s, 2, 640.0, 3, 3, 700.0, 4.0, 0.03);
+  bit traffic_busy;
+
+  // Beam table traffic on the spare words while the pings change, so that
+  // configuration accesses meet the sweeps' reads of the detector words
+  task automatic spare_traffic();
+    logic [31:0] value;
+    int          sector;
+    int          index;
+    int          count;
+    count = 0;
+    while (traffic_busy) begin
+      sector = count % SECTORS;
+      index  = (count / SECTORS) % 16;
+      value  = 32'h3C00_0000 | 32'(count);
+      reg_write_word(sector_address(sector, SEC_SPARE + index), value);
+      spare_shadow[sector][index] = value;
+      check_spare((sector + 1) % SECTORS, (index + 7) % 16, "during the ping changes");
+      count++;
     end
-    configure();
-    enable_strobes();
+  endtask
 
+  task automatic late_strobe_pings();
     for (int s = 0; s < SECTORS; s++) begin
       push_ping(s, 18, 0, 0, 0, 1);
       push_beats(s, 2 * ELEMENTS, 79);
@@ -1699,7 +1809,50 @@ module sap_top_tb;
     for (int s = 0; s < SECTORS; s++)
       wait_drained(s);
     wait_stream(30000);
-    check_counters(3, 0);
+
+    // Pings of one snapshot, each closed by a sweep that reads all 64 detector words
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int p = 0; p <= SWEEP_PINGS; p++) begin
+        push_strobe(s, 1, 1'b0);
+        push_beats(s, ELEMENTS, 0);
+      end
+      push_wait(s);
+      proceed[s] = 1;
+    end
+    for (int s = 0; s < SECTORS; s++)
+      wait_drained(s);
+    wait_stream(30000);
+    traffic_busy = 0;
+  endtask
+
+  task automatic test_late_strobe();
+    fan_spacing = 8;
+    fan_centre  = 32;
+    tapered     = 1;
+    set_detector(24, 0);
+
+    // Gates open from snapshot 0 to the next strobe on every beam, so that the
+    // search still reads the old ping while the new ping's first snapshots are stored
+    for (int s = 0; s < SECTORS; s++) begin
+      add_echo(s, 0, 0.0, 0, 30, 5000.0, 9.3 + 0.2 * real'(s), 0.03);
+      add_echo(s, 0, 420.0, 4, 3, 2500.0, 5.0, 0.05);
+      add_echo(s, 1, 0.0, 0, 12, 5000.0, 5.1 + 0.3 * real'(s), -0.045);
+      add_echo(s, 1, -380.0, 3, 4, 2500.0, 4.4, 0.06);
+      add_echo(s, 2, 0.0, 1, 2, 6000.0, 1.6, 0.05);
+      add_echo(s, 2, 640.0, 3, 3, 700.0, 4.0, 0.03);
+      for (int p = 4; p < 4 + SWEEP_PINGS; p++)
+        add_echo(s, p, 0.0, 0, 1, 5000.0, 0.4, 0.05);
+    end
+    configure();
+    fill_spares();
+    enable_strobes();
+    traffic_busy = 1;
+    fork
+      spare_traffic();
+      late_strobe_pings();
+    join
+    check_all_spares("after the register traffic");
+    check_counters(4 + SWEEP_PINGS, 0);
   endtask
 
   // ==========================================================================
@@ -1838,6 +1991,9 @@ module sap_top_tb;
     stalled           = 0;
     tready_percent    = 100;
     tready_hold_low   = 0;
+    tready_last_stall = 0;
+    last_stall_done   = 0;
+    last_stall_left   = 0;
     use_golden        = 0;
     golden_checked    = 0;
     noise_level       = 24;
@@ -1859,6 +2015,7 @@ module sap_top_tb;
 
     case (test_name)
       "workload", "backpressure", "core_reset", "full_gates", "late_strobe": watchdog_us = 3000.0;
+      "ping_edges":                                                          watchdog_us = 8000.0;
       default:                                                               watchdog_us = 2000.0;
     endcase
 
