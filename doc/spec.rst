@@ -585,3 +585,49 @@ synthesizes to 33,197 cells with 534,811 um2 of standard cells and
 1,704.78 um and, with the rules of the top floorplan, the top outline of
 5,412.96 x 2,706.48 um. A later change of the RTL names in its commit the
 report, review finding or failing test that calls for it.
+
+Verification
+============
+
+The self-checking testbench drives ``sap_top`` at its ports and compares
+every stream word with a scoreboard that recomputes it, bit for bit, from
+what was driven. One run also compares the stream with vectors written by the
+reference model. Its twelve runs are listed below.
+
+=============================== ==========================================================
+Run                             What it shows
+=============================== ==========================================================
+test=workload                   sustained data on all sectors, FIGURE snapshot_cycles
+test=vectors                    the stream equals the reference model's vectors
+test=strobe_align               strobes 0, 1, 2 and 5 cycles ahead of element 0
+test=ping_edges                 echoes across the window end, early and doubled strobes,
+                                a 258-snapshot ping with WINDOW 0, tlast through the skid
+test=backpressure               snd_tready low for 1.5 pings, 16 empty pings in a row
+test=reg_reset                  reg_rst_n alone in each cycle of a write and a read
+test=core_reset                 core_rst_n alone in mid-ping and mid-access
+test=regmap                     register map, stale detector words, STALLS
+test=full_gates                 64 gates of 24 samples closing in one snapshot
+test=late_strobe                strobe during the previous ping's last snapshot, sweeps
+                                against configuration accesses
+test=reset_random (two seeds)   both resets at their minimum lengths from random starts
+=============================== ==========================================================
+
+The project's own checks add a scan shift through every chain of both
+levels, a four-state simulation after reset, a check of the series banks'
+clock branches and of the hold into every SRAM input, flat timing across the
+hierarchy and a check of the floorplan against its targets. Each is seen to
+fail on a bad input kept for it.
+
+Five mutants of the sign-off's draw survive because they change no port in
+any cycle:
+
+- the CORDIC's comparison ``y >= 0`` read as ``y >= 1`` at iteration 8,
+  where y = 0 adds or subtracts ``y >>> 7`` = 0 either way;
+- ``cfg_rvalid`` without reset, which clears at the first clock edge of any
+  reset while the top's return stage is still held in it;
+- A_REN high during a series-bank write, whose shown word the merge register
+  never takes, since it takes a bank's output only after a read of it;
+- a series bank always enabled, whose extra reads the merge register takes
+  only in cycles of real reads, which return the same word;
+- both sounding stores read while one streams, where the idle store's output
+  is used only while that store itself streams.
