@@ -18,6 +18,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 6   sap_sector, bank clock branches  GDS         +1.358   0      +0.060 small    0     -            r06_bank_branch.rst
 7   sap_top, whole sign-off          sign-off    +1.049   0      +0.117 -        0     -            r07_top_signoff.rst
 8   both, empty-ping count widened   GDS         +1.372   0      +0.037 small    0     -            r08_empty_pings.rst
+9   sap_sector, whole sign-off       sign-off    +1.366   0      +0.011 -        0     668,719      r09_partition_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
