@@ -139,8 +139,9 @@ reason = "test_mode takes each reset from its port, held by the tester during sh
 # Decks
 # ----------------------------------------------------------------------------
 
-# The kit's extra rules take over an hour on this 14.6 mm2 die. They run at
-# the partition, whose layout the top merges unchanged, and the release bar
-# leaves them out above 10,000 cells as well.
+# The kit's extra rules are left out at this level, as the release bar does
+# above 10,000 cells: on this 14.6 mm2 die the decks had not finished after
+# 46 minutes. The partition runs them, and the top merges its layout
+# unchanged.
 [decks]
 extra_rules = false
