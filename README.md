@@ -21,14 +21,18 @@ the empty northeast corner.
 The partition `sap_sector` is **signed off**: its whole sign-off ended
 SIGNOFF PASS on commit `5add82f` (run 9 in runs/, figures in
 runs/signoff.csv). The top `sap_top` is routed and merged with its
-partitions; its whole sign-off result is given below with the commit that it
-ran on. The own checks (scan shift through all 56 chains, four-state run,
+partitions, and its whole sign-off on commit `34b0acb` (run 10) passed every
+check that finished; its DRC deck was still running when the work stopped, so
+the top has no verdict and the design is **not yet signed off** as a whole. The own checks (scan shift through all 56 chains, four-state run,
 bank clock branches, SRAM-input hold, flat timing, floorplan check) pass on
 the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.366 ns, hold +0.011 ns | partition sign-off |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +2.012 ns, hold +0.736 ns (partitions by their views) | top sign-off, run 10 |
+| static IR drop, top | 1.0% | passes | top sign-off, run 10 |
+| LVS, top | clean | clean | top sign-off, run 10 |
 | flat timing across the hierarchy | not negative | setup +1.372 ns (slow), hold +0.037 ns (fast) | make flat-timing |
 | snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload |
 | partition cells | 19,000 planned, 38,000 ceiling | 33,433 synthesized | runs/r01, r08 |
@@ -47,7 +51,7 @@ the same builds.
 
 | Item | State |
 |---|---|
-| top whole sign-off | see the line below |
+| top DRC | the kit's deck had not finished on the 14.6 mm2 top (seven of its eight parts with no marker, runs/r10) |
 | top DRC extra rules | left out as at a release (reason in signoff/sap_top.toml); 7 of their 8 parts gave no marker on an earlier top layout (runs/r07) |
 | partition cell count | 75% over the plan's estimate, within the ceiling (runs/r01) |
 
