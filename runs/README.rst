@@ -19,7 +19,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 7   sap_top, whole sign-off          sign-off    +1.049   0      +0.117 -        0     -            r07_top_signoff.rst
 8   both, empty-ping count widened   GDS         +1.372   0      +0.037 small    0     -            r08_empty_pings.rst
 9   sap_sector, whole sign-off       sign-off    +1.366   0      +0.011 -        0     668,719      r09_partition_signoff.rst
-10  sap_top, whole sign-off         sign-off    +2.012   0      +0.736 -        -     -            r10_top_signoff.rst
+10  sap_top, whole sign-off          sign-off    +2.012   0      +0.736 -        -     -            r10_top_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
