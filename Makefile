@@ -197,13 +197,17 @@ $(RESULTS)/6_final.def: $(STAMPS)/final
 
 # The stream tool reads the LEF named in its technology file, so a copy names
 # them by absolute path; the memories' bit cells are empty by design
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.gds: $(STAMPS)/stream
 	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 	  $(PLATFORM)/sg13g2.lyt > $(RESULTS)/6_final.lyt
-	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_.*' klayout -zz \
-	  -rd design_name=$(TOP) -rd in_def=$< -rd out_file=$@ -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd in_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd seal_file= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
+	klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def -rd out_file=$@ \
+	  -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
+	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files= \
+	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_.*' \
+	  -r flow/common/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
+
+$(STAMPS)/stream: $(RESULTS)/6_final.def FORCE
+	$(call stamp,$@,$(RESULTS)/6_final.def $(MEMORY_GDS) flow/common/stream.py,$(MEMORY_LEFS))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$(RESULTS)/5_route.odb flow/common/finish.tcl flow/common/checks.tcl $(COMMON) $(SDC_FUNC),$(PNR_WORDS))

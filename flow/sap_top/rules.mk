@@ -153,10 +153,10 @@ $(RESULTS)/6_final.gds: $(STAMPS)/stream
 	  -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
 	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files=$(PARTITION_RESULTS)/6_final.gds \
 	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_.*' \
-	  -r flow/sap_top/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
+	  -r flow/common/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
 
 $(STAMPS)/stream: $(RESULTS)/6_final.def FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(MEMORY_GDS) flow/sap_top/stream.py,$(MEMORY_LEFS))
+	$(call stamp,$@,$(RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(MEMORY_GDS) flow/common/stream.py,$(MEMORY_LEFS))
 
 # Distance from each core-domain port to its register
 place: $(REPORTS)/3_place.ports.txt

@@ -1,9 +1,13 @@
 # ============================================================================
-# stream.py : top GDS with the cells' and partitions' layouts
+# stream.py : a level's GDS with the cells', memories' and partitions' layouts
 # ============================================================================
 """Run as: klayout -zz -r stream.py -rd design_name=TOP -rd in_def=DEF
   -rd tech_file=LYT -rd layer_map=MAP -rd cell_files="GDS..."
   -rd block_files="GDS..." -rd allow_empty=REGEX -rd out_file=GDS
+
+block_files is empty for a level without partitions. The file is written
+without time stamps, so that the same database always gives the same bytes
+and a sign-off run stays tied to the GDS that it judged.
 
 Each cell is filled once, from the first file that holds it, so that cells
 common to several memories or to a partition are not drawn twice. A
@@ -148,7 +152,10 @@ def main():
 
     if errors:
         return 1
-    output.write(out_file)
+    options = pya.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    output.write(out_file, options)
     return 0
 
 
