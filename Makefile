@@ -281,7 +281,7 @@ signoff:
 	$(MAKE) abstract
 	$(MAKE) final BLOCK=sap_top
 	signoff run signoff/sap_top.toml -j $(THREADS)
-	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails
+	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
 	$(MAKE) handoff
 
 # Hand-off views of both levels from their final layouts

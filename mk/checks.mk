@@ -1,12 +1,12 @@
 # ============================================================================
-# checks.mk : scan shift and four-state reset checks
+# checks.mk : scan shift, four-state reset and strict antenna checks
 # ============================================================================
 
 SIM_SEED    ?= 1
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 MEMORY_CORE := $(MEMORY_KIT)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-.PHONY: scan-shift scan-shift-fails fourstate fourstate-fails
+.PHONY: scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
 
 # ============================================================================
 # Scan shift
@@ -117,3 +117,23 @@ fourstate-fails: views
 	$(call fourstate_list,$(FOURSTATE_FAILS_WORK),$(addprefix $(FOURSTATE_FAILS_WORK)/,$(TOP_RTL)))
 	status=0; ( $(call fourstate_run,$(FOURSTATE_FAILS_WORK)) ) || status=$$?; test $$status -ne 0
 	grep -q 'FAIL unknown control output.*snd_tvalid x' $(FOURSTATE_FAILS_WORK)/run.log
+
+# ============================================================================
+# Antennas across the partitions' edges
+# ============================================================================
+
+# The partitions reach the top as abstracts without antenna values, so the
+# router's antenna repair can't see a gate inside one that a top wire charges.
+# The strict copy of the kit's deck judges the merged GDS instead; it takes
+# about a quarter of an hour on the top.
+antenna-strict: $(BUILD)/sap_top/6_final.gds
+	scripts/antenna_strict.sh $(BUILD)/sap_top/6_final.gds sap_top $(BUILD)/antenna_strict
+
+# A gate on a Metal1 plate whose diode joins only through Metal2: the kit's
+# own deck passes it, the strict copy must fail it
+antenna-strict-fails:
+	rm -rf $(BUILD)/antenna_strict_fails && mkdir -p $(BUILD)/antenna_strict_fails
+	klayout -zz -r tests/cases/antenna_bad.py -rd out_file=$(BUILD)/antenna_strict_fails/antenna_bad.gds
+	status=0; scripts/antenna_strict.sh $(BUILD)/antenna_strict_fails/antenna_bad.gds antenna_bad \
+	  $(BUILD)/antenna_strict_fails/run || status=$$?; test $$status -eq 1
+	grep -q '<category>.Ant.b_Metal1.</category>' $(BUILD)/antenna_strict_fails/run/antenna.lyrdb

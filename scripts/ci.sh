@@ -80,6 +80,9 @@ check scan_shift_bad      make scan-shift-fails SECTOR_NETLIST=build/sap_sector/
 check fourstate           make fourstate
 check fourstate_bad       make fourstate-fails
 
+# Strict antenna deck on its failing case (the top itself: make antenna-strict)
+check antenna_strict_bad  make antenna-strict-fails
+
 # Constraints of every level
 check early_sap_sector    verdict "$OUT/early_sap_sector.txt" signoff/sap_sector.toml --early build/sap_sector/3_place.def -j "$THREADS" --out "$OUT/early_sap_sector"
 check early_sap_top       verdict "$OUT/early_sap_top.txt" signoff/sap_top.toml --early build/sap_top/3_place.def -j "$THREADS" --out "$OUT/early_sap_top"
