@@ -615,7 +615,9 @@ test=reset_random (two seeds)   both resets at their minimum lengths from random
 The project's own checks add a scan shift through every chain of both
 levels, a four-state simulation after reset, a check of the series banks'
 clock branches and of the hold into every SRAM input, flat timing across the
-hierarchy and a check of the floorplan against its targets. Each is seen to
+hierarchy, a check of the floorplan against its targets, and a strict antenna
+check of the merged top's GDS, in which a diode protects a gate only on the
+layers up to the one that joins it (``make antenna-strict``). Each is seen to
 fail on a bad input kept for it.
 
 Five mutants of the sign-off's draw survive because they change no port in
