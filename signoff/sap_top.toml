@@ -134,14 +134,3 @@ scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes each reset from its port, held by the tester during shift"
-
-# ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-
-# The kit's extra rules are left out at this level, as the release bar does
-# above 10,000 cells: on this 14.6 mm2 die the decks had not finished after
-# 46 minutes. The partition runs them, and the top merges its layout
-# unchanged.
-[decks]
-extra_rules = false
