@@ -19,9 +19,13 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 7   sap_top, whole sign-off          sign-off    +1.049   0      +0.117 -        0     -            r07_top_signoff.rst
 8   both, empty-ping count widened   GDS         +1.372   0      +0.037 small    0     -            r08_empty_pings.rst
 9   sap_sector, whole sign-off       sign-off    +1.366   0      +0.011 -        0     668,719      r09_partition_signoff.rst
-10  sap_top, whole sign-off          sign-off    +2.012   0      +0.736 -        -     -            r10_top_signoff.rst
+10  sap_top, whole sign-off          sign-off    -        -      -      -        -     -            r10_top_signoff.rst
+11  sap_sector, GDS without stamps   sign-off    +1.366   0      +0.011 -        0     668,719      r11_stream_signoff.rst
+12  sap_top, whole sign-off          sign-off    +1.504   0      +0.096 -        0     153,241      r12_top_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
-fan-out. Run 10 has no DRC count, since its deck had not finished. Overflow marked small is a few global-route tiles at one or two
+fan-out. Run 10 has no DRC count, since its deck had not finished, and no
+slack, since the figures first given for it were misread (see its record).
+Overflow marked small is a few global-route tiles at one or two
 tracks over capacity, which detailed routing cleared.

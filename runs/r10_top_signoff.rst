@@ -22,11 +22,16 @@ rules were in place.
                       after 60 minutes, the other seven with no marker
 
 Every other check of the run passed as well (29 lines of PASS or N/A before
-drc). Setup slack is +2.012 ns at the slow corner and hold +0.736 ns at the
-fast corner, with the partitions timed by their Liberty views. Flat timing
-with the partitions' netlists and parasitics gives +1.372 ns setup and
-+0.037 ns hold (make flat-timing).
+drc). Flat timing with the partitions' netlists and parasitics gives
++1.372 ns setup and +0.037 ns hold (make flat-timing).
 
-The run was still in the DRC deck when the work stopped, so the top has no
-verdict and is not signed off. The next step is to let ``make signoff`` run
-its DRC to the end; nothing else of this run is open.
+Correction: this record first gave +2.012 ns as the setup slack and
++0.736 ns as the hold slack. Those were the slow corner's recovery slack and
+the fast corner's removal slack of the slack check's items. Run 12, on the
+same database, gives setup +1.504 ns and hold +0.096 ns; this run's report
+was not kept, so its own figures are not known.
+
+The run was still in the DRC deck when the work stopped, so the top had no
+verdict from it. Its last part (the latch-up rules LU.c and LU.c1) ended
+with no marker after 68 minutes, just before the stop, but the command
+wrote no verdict.
