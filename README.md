@@ -18,42 +18,40 @@ the empty northeast corner.
 
 ## Status
 
-The partition `sap_sector` is **signed off**: its whole sign-off ended
-SIGNOFF PASS on commit `5add82f` (run 9 in runs/, figures in
-runs/signoff.csv). The top `sap_top` is routed and merged with its
-partitions, and its whole sign-off on commit `34b0acb` (run 10) passed every
-check that finished; its DRC deck was still running when the work stopped, so
-the top has no verdict and the design is **not yet signed off** as a whole. The own checks (scan shift through all 56 chains, four-state run,
-bank clock branches, SRAM-input hold, flat timing, floorplan check) pass on
-the same builds.
+Both levels are **signed off**. The partition `sap_sector` ended SIGNOFF PASS
+on commit `657ee6f` (run 11 in runs/), and the top `sap_top`, with the four
+partitions merged into its GDS, on commit `25ca1ff` (run 13); the figures of
+both are in runs/signoff.csv, and the figures below come from those commits.
+The own checks (scan shift through all 56 chains, four-state run, bank clock
+branches, SRAM-input hold, flat timing, floorplan check, strict antenna check
+of the merged top) pass on the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.366 ns, hold +0.011 ns | partition sign-off |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +2.012 ns, hold +0.736 ns (partitions by their views) | top sign-off, run 10 |
-| static IR drop, top | 1.0% | passes | top sign-off, run 10 |
-| LVS, top | clean | clean | top sign-off, run 10 |
+| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.366 ns, hold +0.011 ns | partition sign-off, run 11 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.504 ns, hold +0.096 ns (partitions by their views) | top sign-off, run 13 |
 | flat timing across the hierarchy | not negative | setup +1.372 ns (slow), hold +0.037 ns (fast) | make flat-timing |
 | snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload |
 | partition cells | 19,000 planned, 38,000 ceiling | 33,433 synthesized | runs/r01, r08 |
-| top's own cells | 10,000 planned, 20,000 ceiling | 3,867 synthesized | runs/r04 |
+| top's own cells | 10,000 planned, 20,000 ceiling | 3,853 synthesized | top sign-off, run 13 |
 | SRAMs | 18, no 2048x64 | 18, 0 instances of the 2048x64 at both levels | withdrawn count |
 | partition outline at 53% | derived | 1,286.88 x 1,704.78 um | runs/r01 |
 | top outline, 2:1 | derived | 5,412.96 x 2,706.48 um | runs/r04 |
 | channels between partitions | at most 50 um | 29.76 um | runs/r04 |
 | scan chains | at most 600 flops, one clock | 460 to 461 (partition), 86 to 188 (top) | make scan-shift |
 | series read to cross product | 4 cycles | 4 cycles, bank registers +1.36 ns | runs/r06 |
-| static IR drop, partition | 1.0% | 0.067% | partition sign-off |
-| partition power | not specified | 30.6 mW at the workload | partition sign-off |
-| routing, DRC, LVS, partition | clean | clean, with the kit's extra rules | partition sign-off |
+| static IR drop | 1.0% at each level | partition 0.067%; top passes | sign-off, runs 11 and 13 |
+| power at the workload | not specified | partition 30.6 mW, design 128.9 mW | sign-off, runs 11 and 13 |
+| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | sign-off, runs 11 and 13 |
+| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | runs/r11 |
 
 ## Open
 
 | Item | State |
 |---|---|
-| top DRC | the kit's deck had not finished on the 14.6 mm2 top (seven of its eight parts with no marker, runs/r10) |
-| top DRC extra rules | left out as at a release (reason in signoff/sap_top.toml); 7 of their 8 parts gave no marker on an earlier top layout (runs/r07) |
 | partition cell count | 75% over the plan's estimate, within the ceiling (runs/r01) |
+| partition hold slack | +0.011 ns at sign-off, met at every corner but thin (runs/r09) |
+| density rules | not run at either level: no metal fill is drawn, and the sign-off configurations do not ask for the kit's density rules (runs/r13) |
 
 ## Building and testing
 
@@ -71,14 +69,17 @@ It runs the model's self-check, `signoff run --only lock,design,bench,coverage,m
 at both levels, the partition's flow through placement with the floorplan
 check and the equivalence proof, the top's placement, the withdrawn-shape
 count, the scan shift and four-state simulations with their failing cases,
-and `signoff run --early` on both levels, and ends with a count of passed and
-failed checks.
+the strict antenna check on its failing case, and `signoff run --early` on
+both levels, and ends with a count of passed and failed checks.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
 rebuilds every level from the checkout, runs the sign-off of each and the
-own checks, and builds the hand-off views (`make handoff`, under
-build/handoff/).
+own checks (among them `make antenna-strict` on the merged top, about a
+quarter of an hour), and builds the hand-off views (`make handoff`, under
+build/handoff/). Both levels' GDS are written without time stamps, so a
+rebuild from the same database gives the same file, and the top's sign-off
+finds the partition's passing run for it.
 
 ## Documents
 
