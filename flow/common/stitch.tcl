@@ -5,6 +5,11 @@
 source flow/common/setup.tcl
 open_stage 3_1_global
 
+# A level's own steps ahead of the chains, named in its settings
+if {$stitch_prepare ne ""} {
+  source $stitch_prepare
+}
+
 set design [ord::get_db_block]
 set buffer [[ord::get_db] findMaster sg13g2_buf_2]
 
@@ -134,15 +139,18 @@ foreach root $clocks {
       }
     }
 
+    # A level's chains may follow others on the scan ports
+    set port_index [expr {$scan_first_chain + $chain}]
+
     # Each end of a chain meets its port through a buffer of its own
-    set scan_in [$design findBTerm "$scan_in_port\[$chain\]"]
+    set scan_in [$design findBTerm "$scan_in_port\[$port_index\]"]
     set port_net [$scan_in getNet]
     if {$port_net eq "NULL"} {
       set port_net [odb::dbNet_create $design [$scan_in getName]]
       $scan_in connect $port_net
     }
     set feed [odb::dbNet_create $design "[$scan_in getName]_scan"]
-    set in_buffer [odb::dbInst_create $design $buffer "scan_in_buffer_$chain"]
+    set in_buffer [odb::dbInst_create $design $buffer "scan_in_buffer_$port_index"]
     [$in_buffer findITerm A] connect $port_net
     [$in_buffer findITerm X] connect $feed
     $in_buffer setLocation {*}[beside_port $scan_in]
@@ -158,7 +166,7 @@ foreach root $clocks {
     }
 
     # The scan output takes the place of the constant that the RTL drives
-    set port [$design findBTerm "$scan_out_port\[$chain\]"]
+    set port [$design findBTerm "$scan_out_port\[$port_index\]"]
     set tied [$port getNet]
     $port disconnect
     remove_dead_driver $tied
@@ -166,19 +174,24 @@ foreach root $clocks {
     if {[$design findNet $out_name] ne "NULL"} { append out_name _scan }
     set out_net [odb::dbNet_create $design $out_name]
     $port connect $out_net
-    set out_buffer [odb::dbInst_create $design $buffer "scan_out_buffer_$chain"]
+    set out_buffer [odb::dbInst_create $design $buffer "scan_out_buffer_$port_index"]
     [$out_buffer findITerm A] connect $feed
     [$out_buffer findITerm X] connect $out_net
     $out_buffer setLocation {*}[beside_port $port]
     $out_buffer setPlacementStatus PLACED
 
-    puts "Scan: chain $chain on $root, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
+    puts "Scan: chain $port_index on $root, [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
     incr chain
   }
 }
 
 if {$chain != $scan_chains} {
   error "stitch: $chain chains stitched, $scan_chains planned"
+}
+
+# The clock on which a level's constraints time its last chain, if they name one
+if {$scan_last_clock ne "" && [lindex $clocks end] ne $scan_last_clock} {
+  error "stitch: the last chain is on [lindex $clocks end], $scan_last_clock expected"
 }
 global_connect
 save_stage 3_2_stitch

@@ -63,6 +63,9 @@ set strap_m5_offset  2.0
 # ============================================================================
 
 set scan_chains      12
+set scan_first_chain 0
+set scan_last_clock  ""
+set stitch_prepare   ""
 set scan_chain_limit 600
 set scan_enable      scan_en
 set test_mode        test_mode

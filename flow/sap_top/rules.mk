@@ -134,11 +134,6 @@ $(TOP_VIEWS)/views.txt: $(VIEWS)/views.txt $(PARTITION_VIEWS)/views.txt
 # A new abstract redoes every stage, whose stamps see only the memory views
 $(addprefix $(RESULTS)/,1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1_global.odb 3_2_stitch.odb 3_place.def): $(TOP_VIEWS)/views.txt
 
-# The top's chains take scan ports 48 to 55, after the partitions' chains,
-# so they are stitched by a script of the top's own
-$(RESULTS)/3_2_stitch.odb: $(STAMPS)/stitch
-	$(call pnr_cmd,flow/sap_top/stitch.tcl,$(LOGS)/3_2_stitch.log)
-
 # Port buffers and diodes at the partitions' pins ahead of the common
 # routing steps
 $(RESULTS)/5_route.odb: $(STAMPS)/route

@@ -93,9 +93,13 @@ set strap_m5_offset  2.0
 # Scan
 # ============================================================================
 
-# The top's chains follow the partitions' 48 on the scan ports
+# The top's chains follow the partitions' 48 on the scan ports, after its
+# port registers have moved into their fences, and the last is the register
+# clock's, as the shift constraints time it
 set scan_chains      8
 set scan_first_chain 48
+set scan_last_clock  reg_clk
+set stitch_prepare   flow/sap_top/scan_prepare.tcl
 set scan_chain_limit 600
 set scan_enable      scan_en
 set test_mode        test_mode
