@@ -10,29 +10,11 @@ set views    $::env(FLOW_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # ============================================================================
-# Corner
-# ============================================================================
-
-# Memory views are characterized at -55 C where the cells are at -40 C
-set cell_corners   {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-set memory_corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
-
-# ============================================================================
 # Views and database
 # ============================================================================
 
-# One corner a session, so that no view takes another corner's delays
-read_lef $platform/lef/sg13g2_tech.lef
-read_lef $platform/lef/sg13g2_stdcell.lef
-foreach lef [lsort [glob $views/lef/*.lef]] {
-  read_lef $lef
-}
-if {$corner ne "lef"} {
-  read_liberty $platform/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-  foreach lib [lsort [glob $views/lib/*_[dict get $memory_corners $corner].lib]] {
-    read_liberty $lib
-  }
-}
+source flow/common/views.tcl
+read_corner_views $platform $views $corner
 read_db $source
 
 # ============================================================================

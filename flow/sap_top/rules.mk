@@ -37,7 +37,7 @@ $(PARTITION_VIEWS)/views.txt: $(ABSTRACT_VIEWS)
 # it, the views that there are stay
 ifneq ($(PARTITION_SOURCE),)
 $(PARTITION_VIEWS)/stamp: FORCE
-	$(call stamp,$@,$(PARTITION_SOURCE) $(PARTITION_SDC) flow/sap_top/abstract.tcl $(VIEWS)/views.txt,$(PARTITION_SOURCE) $(TOOL_VERSIONS))
+	$(call stamp,$@,$(PARTITION_SOURCE) $(PARTITION_SDC) flow/sap_top/abstract.tcl flow/common/views.tcl $(VIEWS)/views.txt,$(PARTITION_SOURCE) $(TOOL_VERSIONS))
 else
 $(PARTITION_VIEWS)/stamp:
 	@echo "$(PARTITION) has no placed database, and no views were made from one"; exit 1
