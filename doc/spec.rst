@@ -560,7 +560,7 @@ partition is fed through the top's grid.
 Scan
 ----
 
-Each partition has 12 scan chains of 460 or 461 flip-flops. The top's own
+Each partition has 12 scan chains of 462 or 463 flip-flops. The top's own
 logic has 8 chains, seven on ``core_clk`` (187 or 188 flip-flops) and the
 last on ``reg_clk`` (86), each of one clock and at most 600 flip-flops. The partitions' chains pass to the top's
 scan ports unregistered. Chains are stitched by placement after a first global

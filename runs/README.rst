@@ -23,6 +23,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 11  sap_sector, GDS without stamps   sign-off    +1.366   0      +0.011 -        0     668,719      r11_stream_signoff.rst
 12  sap_top, whole sign-off          sign-off    +1.504   0      +0.096 -        0     153,241      r12_top_signoff.rst
 13  sap_top, deck setting removed    sign-off    +1.504   0      +0.096 -        0     153,241      r13_top_signoff.rst
+14  sap_top, final flow scripts     sign-off    +1.504   0      +0.096 -        0     153,241      r14_top_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by

@@ -20,29 +20,30 @@ the empty northeast corner.
 
 Both levels are **signed off**. The partition `sap_sector` ended SIGNOFF PASS
 on commit `657ee6f` (run 11 in runs/), and the top `sap_top`, with the four
-partitions merged into its GDS, on commit `25ca1ff` (run 13); the figures of
-both are in runs/signoff.csv, and the figures below come from those commits.
-The own checks (scan shift through all 56 chains, four-state run, bank clock
-branches, SRAM-input hold, flat timing, floorplan check, strict antenna check
-of the merged top) pass on the same builds.
+partitions merged into its GDS, on commit `25ca1ff` (run 13) and again on
+`07e9dfa` (run 14), whose flow scripts rebuild the same files byte for byte;
+the figures of both levels are in runs/signoff.csv, and the figures below
+come from those commits. The own checks (scan shift through all 56 chains,
+four-state run, bank clock branches, SRAM-input hold, flat timing, floorplan
+check, strict antenna check of the merged top) pass on the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.366 ns, hold +0.011 ns | partition sign-off, run 11 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.504 ns, hold +0.096 ns (partitions by their views) | top sign-off, run 13 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.504 ns, hold +0.096 ns (partitions by their views) | top sign-off, run 14 |
 | flat timing across the hierarchy | not negative | setup +1.372 ns (slow), hold +0.037 ns (fast) | make flat-timing |
 | snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload |
 | partition cells | 19,000 planned, 38,000 ceiling | 33,433 synthesized | runs/r01, r08 |
-| top's own cells | 10,000 planned, 20,000 ceiling | 3,853 synthesized | top sign-off, run 13 |
+| top's own cells | 10,000 planned, 20,000 ceiling | 3,853 synthesized | top sign-off, run 14 |
 | SRAMs | 18, no 2048x64 | 18, 0 instances of the 2048x64 at both levels | withdrawn count |
 | partition outline at 53% | derived | 1,286.88 x 1,704.78 um | runs/r01 |
 | top outline, 2:1 | derived | 5,412.96 x 2,706.48 um | runs/r04 |
 | channels between partitions | at most 50 um | 29.76 um | runs/r04 |
-| scan chains | at most 600 flops, one clock | 460 to 461 (partition), 86 to 188 (top) | make scan-shift |
+| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 188 (top) | make scan-shift |
 | series read to cross product | 4 cycles | 4 cycles, bank registers +1.36 ns | runs/r06 |
-| static IR drop | 1.0% at each level | partition 0.067%; top passes | sign-off, runs 11 and 13 |
-| power at the workload | not specified | partition 30.6 mW, design 128.9 mW | sign-off, runs 11 and 13 |
-| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | sign-off, runs 11 and 13 |
+| static IR drop | 1.0% at each level | partition 0.067%; top passes | sign-off, runs 11 and 14 |
+| power at the workload | not specified | partition 30.6 mW, design 128.9 mW | sign-off, runs 11 and 14 |
+| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | sign-off, runs 11 and 14 |
 | antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | runs/r11 |
 
 ## Open
