@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size is 19,000 cells; the ceiling is twice that
+# Estimated at 19,000 cells; the ceiling is twice that
 cells = 38000
 
 [limits]
@@ -33,3 +33,10 @@ uncertainty_ns = [0.05, 0.35]
 [[goal]]
 figure = "bench_snapshot_cycles"
 max    = 2560
+
+# Outline at 53% starting utilization, derived at RTL freeze as
+# 1,286.88 x 1,704.78 um; the figure is the layout's bounding box
+[[goal]]
+figure = "die_area_um2"
+min    = 2180000
+max    = 2210000

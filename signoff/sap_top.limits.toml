@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Planned size of the top's own logic is 10,000 cells; the ceiling is twice that
+# Top's own logic estimated at 10,000 cells; the ceiling is twice that
 cells = 20000
 
 [limits]
@@ -85,3 +85,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max    = 2560
+
+# Outline at 2:1 around four partitions, channels, corridor and keep-out,
+# derived at RTL freeze as 5,412.96 x 2,706.48 um; the figure is the
+# layout's bounding box
+[[goal]]
+figure = "die_area_um2"
+min    = 14700000
+max    = 14880000
