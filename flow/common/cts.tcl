@@ -92,7 +92,9 @@ repair_timing -setup -setup_margin $setup_margin
 # between neighbours in a chain get their hold cells too
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports $test_mode]
+memory_hold_uncertainty 1
 repair_timing -hold -hold_margin $hold_margin
+memory_hold_uncertainty 0
 set_case_analysis 0 [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $test_mode]
 

@@ -23,7 +23,9 @@ if {[info exists ::env(FLOW_ECO_SPEF)]} {
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+memory_hold_uncertainty 1
 repair_timing -hold -hold_margin $hold_margin
+memory_hold_uncertainty 0
 detailed_placement
 global_route -end_incremental
 

@@ -26,7 +26,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
+memory_hold_uncertainty 1
 repair_timing -hold -hold_margin $hold_margin
+memory_hold_uncertainty 0
 detailed_placement
 global_route -end_incremental
 

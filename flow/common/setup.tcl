@@ -112,3 +112,25 @@ proc hold_block_nets {} {
     }
   }
 }
+
+# ============================================================================
+# Hold into memories
+# ============================================================================
+
+# Hold repair gives a memory's inputs more than the clock's own uncertainty
+# where the settings ask for it. The sign-off extraction puts the memory
+# clock branches later than the repair's estimates do, and the memories'
+# hold times are large, so these inputs lose more of their margin.
+proc memory_hold_uncertainty {on} {
+  if {![info exists ::memory_hold_uncertainty]} return
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins "[$inst getName]/A_CLK" }
+  }
+  if {![llength $pins]} return
+  if {$on} {
+    set_clock_uncertainty -hold $::memory_hold_uncertainty [get_pins $pins]
+  } else {
+    unset_clock_uncertainty -hold [get_pins $pins]
+  }
+}

@@ -86,6 +86,11 @@ set place_seed       1
 # Timing repair
 # ============================================================================
 
-# Hold into the kit's memories needs a margin of its own
 set setup_margin     0.0
 set hold_margin      0.1
+
+# The memories' inputs are repaired against 0.15 ns of hold uncertainty
+# instead of 0.05 ns. With the clock's own 0.05 ns they ended at +0.011 ns
+# in sign-off, the late bank branches and a 0.32 ns hold time leaving them
+# the least room in the block.
+set memory_hold_uncertainty 0.15
