@@ -24,6 +24,15 @@ SYNTH_RESULTS=$(RESULTS) SYNTH_REPORTS=$(REPORTS) \
 $(SYNTH) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 endef
 
+# Cells by unit, from a run that keeps the hierarchy
+# $(call synth_units_cmd,REPORT,LOG)
+define synth_units_cmd
+SYNTH_TOP='$(TOP)' SYNTH_RTL='$(RTL)' SYNTH_SDC='$(SDC_FUNC)' SYNTH_SDC_DIR=/opt/signoff \
+SYNTH_LIBS='$(CELL_LIB_SLOW) $(MEMORY_LIBS_SLOW)' SYNTH_TECH_LEF='$(TECH_LEF)' \
+SYNTH_LEFS='$(CELL_LEF) $(MEMORY_LEFS)' SYNTH_THREADS=$(THREADS) SYNTH_UNITS_REPORT=$(1) \
+$(SYNTH) tools/synth_units.tcl > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # ============================================================================
 # Layout
 # ============================================================================
