@@ -73,7 +73,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci pictures handoff signoff clean \
+.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -111,6 +111,13 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	$(call synth_cmd,$(LOGS)/1_synth.log)
 	$(call sdc_match_cmd,$(LOGS)/1_synth.log)
 	python3 scripts/withdrawn_count.py $@ | tee $(REPORTS)/1_synth.withdrawn.txt
+
+# Cells by unit, from a hierarchical run beside the flat one
+SIZE_EXPAND := --expand sap_zpc_search
+size-units: $(VIEWS)/views.txt
+	mkdir -p $(REPORTS) $(LOGS)
+	$(call synth_units_cmd,$(REPORTS)/1_synth.units_raw.txt,$(LOGS)/1_synth.units.log)
+	python3 scripts/size_units.py $(REPORTS)/1_synth.units_raw.txt --top $(TOP) $(SIZE_EXPAND) | tee $(REPORTS)/1_synth.units.txt
 
 $(STAMPS)/synth: $(VIEWS)/views.txt FORCE
 	$(call stamp,$@,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(VIEWS)/views.txt,$(TOP) $(TOOL_VERSIONS))
@@ -264,14 +271,6 @@ check-floorplan-fails: views
 	  > $(BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
 
-# Layout pictures for the documents, from the final DEFs
-pictures:
-	mkdir -p doc/figures
-	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS= PICTURE_DEF=$(BUILD)/sap_sector/6_final.def \
-	  PICTURE_WIDTH=360 PICTURE_PNG=doc/figures/sap_sector.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_sector.log 2>&1
-	QT_QPA_PLATFORM=offscreen FLOW_VIEWS=$(VIEWS) PICTURE_LEFS=$(BUILD)/sap_sector/views/sap_sector.lef PICTURE_DEF=$(BUILD)/sap_top/6_final.def \
-	  PICTURE_WIDTH=800 PICTURE_PNG=doc/figures/sap_top.png openroad -no_splash -no_init flow/common/picture.tcl > $(BUILD)/picture_sap_top.log 2>&1
-
 # Every level from the checkout to GDS, its sign-off and the own checks,
 # one whole sign-off at a time
 signoff:
@@ -284,36 +283,6 @@ signoff:
 	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
 	$(MAKE) handoff
 
-# Hand-off views of both levels from their final layouts
-HANDOFF := $(BUILD)/handoff
-
-# $(call handoff_cmd,CORNER,OUTPUT)
-define handoff_cmd
-HANDOFF_BLOCK=sap_top HANDOFF_SOURCE=$(BUILD)/sap_top/6_final.odb HANDOFF_SDC=$(HANDOFF)/sap_top.views.sdc \
-HANDOFF_CORNER=$(1) HANDOFF_OUTPUT=$(2) FLOW_VIEWS=$(BUILD)/sap_top/views \
-$(call pnr_cmd,flow/common/handoff.tcl,$(HANDOFF)/logs/$(notdir $(2)).log)
-endef
-
-handoff: $(BUILD)/sap_top/6_final.gds $(BUILD)/sap_top/6_final.spef $(BUILD)/sap_sector/6_final.spef
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
-	cp $(BUILD)/sap_top/6_final.gds  $(HANDOFF)/sap_top.gds
-	cp $(BUILD)/sap_top/6_final.v    $(HANDOFF)/sap_top.v
-	cp $(BUILD)/sap_top/6_final.spef $(HANDOFF)/sap_top.spef
-	cp constraints/sap_top.sdc constraints/sap_top_shift.sdc $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/sap_top.sdc > $(HANDOFF)/sap_top.views.sdc
-	$(call handoff_cmd,lef,$(HANDOFF)/sap_top.lef)
-	$(call handoff_cmd,slow,$(HANDOFF)/sap_top_slow.lib)
-	$(call handoff_cmd,typ,$(HANDOFF)/sap_top_typ.lib)
-	$(call handoff_cmd,fast,$(HANDOFF)/sap_top_fast.lib)
-	cp $(BUILD)/sap_sector/6_final.gds  $(HANDOFF)/sap_sector.gds
-	cp $(BUILD)/sap_sector/6_final.v    $(HANDOFF)/sap_sector.v
-	cp $(BUILD)/sap_sector/6_final.spef $(HANDOFF)/sap_sector.spef
-	cp $(BUILD)/sap_sector/views/sap_sector.lef $(HANDOFF)/
-	for corner in slow typ fast; do cp $(BUILD)/sap_sector/views/sap_sector_$$corner.lib $(HANDOFF)/; done
-	cp constraints/sap_sector.sdc constraints/sap_sector_shift.sdc $(HANDOFF)/
-	rm $(HANDOFF)/sap_top.views.sdc
-	cd $(HANDOFF) && ls -l *.gds *.lef *.lib *.v *.spef *.sdc
-
 # Continuous integration: function, partition flow to placement, constraints
 ci:
 	bash scripts/ci.sh
@@ -321,4 +290,8 @@ ci:
 clean:
 	rm -rf $(RESULTS)
 include mk/checks.mk
+include mk/withdrawn.mk
+include mk/pictures.mk
+include mk/handoff.mk
+include mk/figures.mk
 include flow/sap_top/rules.mk

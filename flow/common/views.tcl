@@ -24,3 +24,56 @@ proc read_corner_views {platform views corner} {
     read_liberty $lib
   }
 }
+
+# ============================================================================
+# Extraction as in sign-off
+# ============================================================================
+
+# A database keeps the cut resistances that the flow's wire estimates set,
+# a tenth of the technology LEF's on most cuts. The LEF's values are taken
+# after the LEFs are read and put back after the database.
+proc lef_cut_resistances {} {
+  set ohms {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      dict set ohms [$layer getName] [$layer getResistance]
+    }
+  }
+  return $ohms
+}
+
+proc restore_cut_resistances {ohms} {
+  dict for {name value} $ohms {
+    [[ord::get_db_tech] findLayer $name] setResistance $value
+  }
+}
+
+# Parasitics by the kit's rules, which are nominal only. Maximum and minimum
+# RC scale every capacitance by 1.12 and 0.88 in the unit line, as the
+# sign-off's timing does. The writer leaves the brackets bare in a name such
+# as scan_in[0]_scan, where they are no bus index, and a timer then finds no
+# such net, so they are escaped.
+set rc_scales {max 1.12 nom 1 min 0.88}
+
+proc write_scaled_spef {raw output scale} {
+  set input   [open $raw]
+  set rewrite [open $output w]
+  set escaped 0
+  set units   0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT $scale PF"
+      incr units
+    } elseif {[regexp {^(\*[0-9]+ )(\S*[^\\]\[[0-9]+\]\S+)$} $line -> index name]} {
+      set line $index[regsub -all {([^\\])([][])} $name {\1\\\2}]
+      incr escaped
+    }
+    puts $rewrite $line
+  }
+  close $input
+  close $rewrite
+  if {$units != 1} {
+    error "views: $units capacitance unit lines in [file tail $output], one expected"
+  }
+  return $escaped
+}

@@ -15,7 +15,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 source flow/common/views.tcl
 read_corner_views $platform $views $corner
+set cut_ohms [lef_cut_resistances]
 read_db $source
+restore_cut_resistances $cut_ohms
 
 # ============================================================================
 # Physical abstract
@@ -69,8 +71,15 @@ source $platform/setRC.tcl
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
+# Routed wires are extracted as in sign-off, at the RC of the corner
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  set rc   [dict get {slow max typ nom fast min} $corner]
+  set spef $output.$rc.spef
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $spef.raw
+  write_scaled_spef $spef.raw $spef [dict get $rc_scales $rc]
+  read_spef $spef
+  file delete $spef.raw $spef
 } else {
   estimate_parasitics -placement
 }

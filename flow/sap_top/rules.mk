@@ -87,13 +87,13 @@ $(PARTITION_RESULTS)/6_final.spef: $(PARTITION_RESULTS)/stamps/spef
 	$(call extract_cmd,$(PARTITION_RESULTS),$(PARTITION_LEFS))
 
 $(PARTITION_RESULTS)/stamps/spef: FORCE
-	$(call stamp,$@,$(PARTITION_RESULTS)/6_final.odb flow/sap_top/extract.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$@,$(PARTITION_RESULTS)/6_final.odb flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
 
 $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/stamps/spef
 	$(call extract_cmd,$(TOP_RESULTS),$(PARTITION_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef)
 
 $(TOP_RESULTS)/stamps/spef: FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(PARTITION_VIEWS)/$(PARTITION).lef flow/sap_top/extract.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(PARTITION_VIEWS)/$(PARTITION).lef flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
 
 # The top with its partitions as their netlists and parasitics, at the slow
 # and fast corners of func
