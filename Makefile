@@ -73,7 +73,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff clean \
+.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff own-checks clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -276,12 +276,23 @@ check-floorplan-fails: views
 signoff:
 	$(MAKE) final BLOCK=sap_sector
 	$(MAKE) check-bank-branch check-bank-branch-fails sram-hold
-	signoff run signoff/sap_sector.toml -j $(THREADS)
+	signoff run signoff/sap_sector.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) abstract
 	$(MAKE) final BLOCK=sap_top
-	signoff run signoff/sap_top.toml -j $(THREADS)
+	signoff run signoff/sap_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
+
+# The release bars, with RELEASE=1
+SIGNOFF_FLAGS := $(if $(RELEASE),--release)
+
+# The project's own checks on both built levels, each with its failing case
+own-checks:
 	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
-	$(MAKE) handoff
+	$(MAKE) withdrawn-gds withdrawn-gds-fails
+	$(MAKE) size-units BLOCK=sap_sector
+	$(MAKE) size-units BLOCK=sap_top
+	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
+	$(MAKE) handoff handoff-chains-fails
 
 # Continuous integration: function, partition flow to placement, constraints
 ci:
