@@ -289,6 +289,7 @@ SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 own-checks:
 	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
 	$(MAKE) withdrawn-gds withdrawn-gds-fails
+	$(MAKE) series-latency series-latency-fails series-stages series-stages-fails
 	$(MAKE) size-units BLOCK=sap_sector
 	$(MAKE) size-units BLOCK=sap_top
 	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
@@ -301,6 +302,7 @@ ci:
 clean:
 	rm -rf $(RESULTS)
 include mk/checks.mk
+include mk/latency.mk
 include mk/withdrawn.mk
 include mk/pictures.mk
 include mk/handoff.mk
