@@ -53,9 +53,39 @@ golden() {
 
 check golden_vectors     golden
 
-# Function at both levels
-check function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
-check function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
+# Function at both levels, side by side with the flow checks below, since
+# they share no file and take most of the time
+background() {
+  local name=$1
+  shift
+  ( start=$SECONDS
+    if "$@" > "$OUT/$name.log" 2>&1; then status=PASS; else status=FAIL; fi
+    echo "$status $((SECONDS - start))" > "$OUT/$name.status" ) &
+}
+
+collect() {
+  local name=$1
+  echo "=== $name"
+  if [ ! -f "$OUT/$name.status" ]; then
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (no result)"
+    return
+  fi
+  read -r status seconds < "$OUT/$name.status"
+  echo "$status $name ($seconds s)"
+  if [ "$status" = PASS ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -25 "$OUT/$name.log"
+  fi
+}
+
+rm -f "$OUT"/*.status
+background function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
+background function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
 
 # Partition flow through global placement, equivalence and own checks
 check flow_sap_sector     make ci-flow BLOCK=sap_sector THREADS="$THREADS"
@@ -86,6 +116,19 @@ check antenna_strict_bad  make antenna-strict-fails
 # Constraints of every level
 check early_sap_sector    verdict "$OUT/early_sap_sector.txt" signoff/sap_sector.toml --early build/sap_sector/3_place.def -j "$THREADS" --out "$OUT/early_sap_sector"
 check early_sap_top       verdict "$OUT/early_sap_top.txt" signoff/sap_top.toml --early build/sap_top/3_place.def -j "$THREADS" --out "$OUT/early_sap_top"
+
+# Series read latency on every bench run, and on its five-cycle variant,
+# which the scoreboard alone passes; the variant's read stages
+check series_latency      make series-latency-fails THREADS="$THREADS"
+check series_stages_bad   make series-stages-fails THREADS="$THREADS"
+
+# The withdrawn shape in a GDS, and scan chain tracing, on their failing cases
+check withdrawn_gds_bad   make withdrawn-gds-fails
+check scan_chains_bad     make handoff-chains-fails
+
+wait
+collect function_sap_top
+collect function_sap_sector
 
 echo
 for name in "${failures[@]}"; do
