@@ -153,3 +153,92 @@ listed in tb/pending or signoff/pending with its figure.
      - The held request is performed after the core reset and acknowledged
        once. core_rst_n lasts at least 40 core cycles.
      - ``test=core_reset``, ``test=reset_random``
+
+Closure and release findings
+============================
+
+A reading of the signed-off design, its records and its scripts found the
+cases below. Each row gives the case, the change or run that answers it, and
+where its figures stand. Runs are numbered as in the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - ID
+     - Case
+     - Answer
+     - Run or check
+   * - C1
+     - The specification's outline limits (die area of each level) were not
+       in the project's copies of the limits.
+     - The limits were copied. The partition outline follows the netlist's
+       area at every build, and the limit catches a change of it.
+     - ``signoff run --only lock``; goals in run 15
+   * - C2
+     - The two levels were signed off in separate runs on different commits,
+       and without the record check.
+     - One ``make signoff`` from a fresh clone with an empty build folder
+       rebuilds both levels, signs off each with the record check and runs
+       the own checks.
+     - run 15
+   * - C3
+     - No record named the worst paths of either level or across the
+       partition boundary.
+     - Worst setup and hold path per level and mode, and the worst flat paths
+       in both directions across the boundary, each with what would be tried
+       next.
+     - run 15, ``make signoff-excerpt``, ``make flat-timing``
+   * - C4
+     - The partition's hold slack was +0.011 ns with no named cause.
+     - The path ran into the series banks' A_DIN, whose clock branch arrives
+       late and whose hold time is 0.32 ns. Hold repair now treats the
+       memories' clock pins with 0.15 ns of uncertainty: +0.094 ns in the
+       partition, +0.088 ns flat.
+     - run 15
+   * - C5
+     - The top's IR drop had no figure, and neither level's feed points were
+       stated.
+     - Drops of both levels and their sum per rail, and the feed points, in
+       the specification's power section.
+     - run 15
+   * - C6
+     - No utilization, placed cell count, or clock skew and insertion delay
+       at the port registers was reported.
+     - ``make figures`` on the final databases of both levels.
+     - run 15
+   * - C7
+     - The specification still gave the plan's 19,000 and 10,000 cells.
+     - Corrected estimates with a breakdown by unit from a hierarchical
+       synthesis, and the reasons.
+     - ``make size-units``
+   * - C8
+     - CI took 16 to 29 minutes.
+     - The two levels' function runs go beside the flow checks.
+     - CI time in the README
+   * - D1
+     - Nothing measured the series read latency; a five-cycle pipeline with
+       matching control would pass the scoreboard.
+     - A checker bound into each partition follows every read over every
+       bench test. Its failing case is the five-cycle variant.
+     - ``make series-latency-fails`` in CI
+   * - D2
+     - The merged top GDS was not searched for the withdrawn macro.
+     - The count reads structure and reference names of each GDS, with a
+       failing case.
+     - ``make withdrawn-gds``, ``make withdrawn-gds-fails``
+   * - D3
+     - The hand-off had one SPEF a level and no scan chain description, and
+       the top's Liberty was built without the partitions' views.
+     - SPEF at maximum, nominal and minimum RC, Liberty at three corners with
+       the partitions' own, SDC of both modes, chain tables and a manifest.
+     - ``make handoff``, ``make handoff-chains-fails``
+   * - D4
+     - The integration notes did not say what the chip must provide and do.
+     - The integration notes were rewritten for the chip team.
+     - Cromerel-SAP Integration Notes
+   * - D5
+     - The layout pictures were too small to read.
+     - Both levels at 2,000 pixels with macros, partitions, channels,
+       corridor and keep-out labelled.
+     - ``make pictures``

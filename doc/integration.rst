@@ -4,35 +4,56 @@ Cromerel-SAP Integration Notes
 
 .. sectnum::
 
-Hand-off
-========
+Block
+=====
 
-Chip integration receives ``sap_top`` as a hard block. ``make handoff`` builds
-its views, and those of ``sap_sector`` for reference, under
-``build/handoff/``.
+Chip integration receives ``sap_top`` as one hard block, with the four
+``sap_sector`` partitions merged into its layout. ``make handoff`` builds the
+views of both levels under ``build/handoff/`` from the final databases, with
+a manifest of sizes and SHA-256 sums. A copy of the manifest and of the scan
+chain tables is kept in ``doc/handoff/``, written by ``make handoff-record``.
 
-============== ============================================ =====================================
-View           File                                         Use
-============== ============================================ =====================================
-layout         sap_top.gds                                  merged with the partitions' layout
-abstract       sap_top.lef                                  placement and routing at the chip
-timing         sap_top_{slow,typ,fast}.lib                  one corner per file
-netlist        sap_top.v, sap_sector.v                      final netlists, scan stitched
-abstract       sap_sector.lef, sap_sector_*.lib             the partition's views, for reference
-parasitics     sap_top.spef, sap_sector.spef                extracted from the final layouts
-constraints    sap_top.sdc, sap_top_shift.sdc               functional and scan-shift modes
-============== ============================================ =====================================
+The views of each level are listed below. The partition's views are for
+reference, since the top's views already hold the partitions.
+
+=============== ================================== ==========================================
+View            File                               Use
+=============== ================================== ==========================================
+layout          <level>.gds                        the top's is merged with the partitions
+abstract        <level>.lef                        placement and routing at the chip
+timing          <level>_{slow,typ,fast}.lib        one corner a file, each from its own run
+netlist         <level>.v                          final netlist, scan stitched
+parasitics      <level>_rc{max,nom,min}.spef       with the slow, typical and fast Liberty
+constraints     <level>.sdc, <level>_shift.sdc     functional and scan-shift modes
+scan chains     <level>_chains.txt                 chain, clock, length, ports, end flops
+manifest        MANIFEST                           name, size and SHA-256 of every file
+=============== ================================== ==========================================
+
+The SPEF files come from one extraction with the kit's rules and the
+technology LEF's cut resistances. The kit's rules are nominal only, so the
+maximum and minimum RC files scale every capacitance by 1.12 and 0.88 in
+their ``*C_UNIT`` line, as the block's sign-off does. The chip's SPEF reader
+must take a unit line other than 1.
+
+The constraint files read ``at_mean_arrival`` from the sign-off's helper
+script, which places each port delay at the mean clock arrival of the
+block's registers. A chip flow without that script must put each port
+delay at the insertion delays given in the section on timing below.
 
 Outline and layers
 ==================
 
-The block is 5,412.96 x 2,706.48 um. It routes signals on Metal1 to TopMetal1
-and leaves TopMetal2 to the chip. The northeast corner, a fifth of the width
-by a third of the height, is kept free of cells and of every routing layer
-for the process monitor, which the chip places there. The block's supplies
-``VDD`` and ``VSS`` are pins on its TopMetal1 straps, and the chip connects to
-them from TopMetal2. The static IR drop inside the block is at most 1.0% of
-the supply, which leaves the chip 1.0% of the 2% limit.
+The block is a rectangle of 5,443.20 x 2,721.60 um (14,814,213 um2), drawn
+in R0. Its height is half its width. The four partitions stand in a row
+along the south edge, sector 0 at the west, each 1,288.32 x 1,708.56 um, with
+channels of 29.76 um between them. The block routes signals and supplies on
+Metal1 to TopMetal1, and TopMetal2 is left to the chip everywhere over the
+block.
+
+The northeast corner, from (4,354.56, 1,814.40) um to the block's corner,
+is a keep-out for the chip's process monitor: 1,088.64 x 907.20 um, with no
+cell and no shape of the block on any layer. The chip places the monitor
+there and may route to it on every layer inside the keep-out.
 
 Pins
 ====
@@ -40,16 +61,43 @@ Pins
 The sector ports lie on the south edge in sector order from the west, each
 directly below its partition. The sounding stream, the register port, the
 transmit-sync strobes, the clocks and the resets lie on the west edge. The
-scan ports lie on the north edge, west of the keep-out.
+scan ports lie on the north edge, west of the keep-out. Every input port
+drives a buffer inside the block, and every output port is driven by one.
+
+Supplies
+========
+
+``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run
+north to south over each partition's own straps and past its edges. Each net
+has 142 pin shapes: 68 at the south edge, 56 at the north edge and 18 short
+pieces between. The chip's grid must connect to every strap from TopMetal2
+straps that run east to west across the block.
+
+The static IR drop limit is 2% per rail, shared as 1.0% inside a partition
+and 1.0% in the top's own grid, since the drops of the two levels add. The
+drops measured in sign-off at the typical corner and the workload's power,
+from the TopMetal1 pins, are given below.
+
+========== ================= ================= ========================
+Rail       Partition         Top               Sum, of 2%
+========== ================= ================= ========================
+VDD        0.065%            0.093%            0.158%
+VSS        0.042%            0.058%            0.100%
+========== ================= ================= ========================
+
+The block thus leaves more than 1.8% of each rail's 2% unused. The chip's
+drop up to the block's pins is the chip's own, and any part of the unused
+1.8% that the chip's budget takes must be agreed in its power plan.
 
 Timing
 ======
 
-The budgets below are those that the block was closed against, at the slow
-corner (1.08 V, 125 C) with 5% OCV and at the fast corner. Port delays count
-from the mean clock arrival at the block's registers, so the chip's clock
-tree must deliver ``core_clk`` and ``reg_clk`` to the block's clock pins with
-the insertion that the Liberty views give.
+The block was closed against the budgets below at the slow corner (1.08 V,
+125 C) with 5% on-chip variation, and for hold at the fast corner (1.32 V,
+-40 C), with maximum and minimum RC respectively. Every input port is driven
+by ``sg13g2_buf_4``, and every output port sees 10 fF, or 20 fF on the
+sounding stream and the register port's outputs. Port delays count from the
+mean clock arrival at the block's registers.
 
 ============== ======== =========== ============ ============================
 Ports          Clock    Input delay Output delay Note
@@ -58,17 +106,88 @@ sec<s>_*       core_clk 3.9 ns      3.9 ns       abutting down-converter
 txs_strobe     core_clk 5.2 ns                   transmit-sync strobes
 snd_*          core_clk 5.3 ns      5.3 ns       packetizer across the die
 reg_*          reg_clk  18 ns       18 ns        register port
+scan_in/out    own      4.0 ns      4.0 ns       shift mode only
 ============== ======== =========== ============ ============================
 
-The two clocks are asynchronous. The register port crosses into the core
-clock inside the block, so the chip needs no synchronizer on it.
+The clock arrival at the top's port registers, from the clock pin, is
+2.50 to 2.57 ns for ``core_clk`` and 0.78 to 0.80 ns for ``reg_clk`` at
+the slow corner, and 1.09 to 1.13 ns and 0.33 to 0.34 ns at the fast corner
+(``make figures``). The chip's clock tree must deliver both clocks to the
+block's clock pins balanced to the chip's registers that talk to these
+ports, with these insertion delays taken into account.
 
-Resets and modes
-================
+The register port is asynchronous to ``core_clk``. It is a four-phase
+request/acknowledge port on ``reg_clk``, whose request and acknowledge cross
+into and out of the core domain through two-flop synchronizers inside the
+block, so the chip needs no synchronizer on it. The address, data and write
+flag must be stable while the request is high.
 
-``core_rst_n`` must be held low for at least 40 ``core_clk`` cycles and
-``reg_rst_n`` for at least 32 ``reg_clk`` cycles. After ``core_rst_n`` the
-software sets ``CONTROL.strobe_enable`` between pings. In scan shift both
-clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1. The 56 chains
-(48 in the partitions, 8 in the top's own logic) hold at most 600 flip-flops
-each, and the chain on ``scan_in[55]`` is clocked by ``reg_clk``.
+Clocks and resets
+=================
+
+``core_clk`` runs at 102.4 MHz (9.765625 ns) and ``reg_clk`` at 25 MHz
+(40 ns). The two are asynchronous. Each reset is asserted asynchronously and
+released inside the block by its own two-flop synchronizers. ``core_rst_n``
+must be held low for at least 40 ``core_clk`` cycles and ``reg_rst_n`` for
+at least 32 ``reg_clk`` cycles, with the clocks running. After
+``core_rst_n`` the software sets ``CONTROL.strobe_enable`` between pings
+before strobes are counted.
+
+Scan and test
+=============
+
+In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
+at 1. In ``test_mode`` every reset synchronizer takes its output from the
+reset port, so scan controls every reset. The block has 56 chains: 48 pass
+through the partitions (12 each, 462 or 463 flip-flops) and 8 through the
+top's own logic (seven of 187 or 188 flip-flops on ``core_clk`` and the last,
+on ``scan_in[55]``, of 86 on ``reg_clk``). No chain inverts. The chain tables
+give each chain's clock, length, ports and first and last flip-flop.
+
+What the chip must do
+=====================
+
+- Draw metal fill over the block and check the kit's density rules on the
+  chip. No fill is drawn in the block, and the density rules were not run on
+  either level.
+- Connect every TopMetal1 supply strap from TopMetal2, and keep TopMetal2
+  free of anything else over the block.
+- Place the process monitor in the northeast keep-out.
+- Drive every input from a buffer no weaker than ``sg13g2_buf_4`` and load
+  the outputs with no more than the loads above, or time the ports again
+  with the chip's own drivers and loads.
+- Hold both resets for their minimum lengths with the clocks running, and
+  tie ``scan_en`` and ``test_mode`` low in functional operation.
+- Run the chip's DRC and LVS with the kit's SRAM macros taken as black boxes,
+  as the block's own sign-off does.
+
+Change from the previous release
+================================
+
+The previous release held the series store of each partition in one
+RM_IHPSG13_1P_2048x64_c2_bm_bist macro. That macro is withdrawn from the
+memory release. The series store now uses two RM_IHPSG13_1P_1024x64_c2_bm_bist
+banks, selected by beam bit 5, and no instance or structure of the withdrawn
+macro remains in any netlist, DEF or GDS of the block (``make withdrawn``,
+``make withdrawn-gds``). A series read reaches the cross-product register
+exactly four cycles after its address register, through the address
+register, the bank's read, a bank output register at each bank's pins and a
+merge register. The bench checks this latency on every read
+(``make series-latency``).
+
+The effect of the change on each partition is given below, with figures
+from the sign-off of run 15 in the run records.
+
+=========== ========================================= ==============================================
+Aspect      Before (one 2048x64)                      Now (two 1024x64)
+=========== ========================================= ==============================================
+macro area  784.48 x 626.70 um, 491,637 um2            2 x 784.48 x 336.46 um, 527,892 um2 (+7.4%)
+read timing clock to output 8.99 to 9.29 ns (slow)     7.27 to 7.58 ns, bank output register +1.361 ns
+power       not built                                 0.37 mW for both banks of the partition's 30.6 mW
+=========== ========================================= ==============================================
+
+The withdrawn macro's clock-to-output time alone exceeds the 9.77 ns period
+less 0.35 ns of uncertainty and the capture register's setup, so its read
+could not be taken in one cycle. The two banks add 36,255 um2 of macro area
+per partition, which the partition outline (1,288.32 x 1,708.56 um at 53%
+utilization) absorbs.

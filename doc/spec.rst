@@ -312,6 +312,28 @@ about 1.1 ns remain for clock skew and wire, so each bank's output registers
 have no logic ahead of them and stand at the bank's pins, and each bank's
 clock pin and its 64 output registers hang on one clock-tree branch.
 
+Every read must reach the cross-product register exactly four cycles after
+its address register. A checker bound into each partition in the project's
+own run of every bench test (``make series-latency``) follows each read from
+its address register to the cross-product register and compares the word.
+The sign-off's bench admits no bound checker, so the check runs beside it.
+
+The worst setup slack into each stage, at the slow corner on the sign-off's
+parasitics (``make series-stages``, run 15), is given in the following table.
+
+===== =================================================== ====== ===========
+Stage Path                                                Ends   Slack (ns)
+===== =================================================== ====== ===========
+1     address register to A_ADDR and A_MEN of both banks  22     +5.047
+2     A_DOUT to bank output register                      128    +1.361
+3     bank output register to merge register              64     +7.936
+4     merge register to cross-product register            128    +1.400
+===== =================================================== ====== ===========
+
+The bank output registers hold the least margin because of the macro's
+clock-to-output time, and the cross-product register because of the 16-bit
+multipliers ahead of it.
+
 Zero-phase-crossing search
 --------------------------
 
@@ -508,12 +530,14 @@ Physical plan
 Partition floorplan
 -------------------
 
-The partition is a rectangle of 1,286.88 x 1,704.78 um at 53% starting
-utilization (cells and macros over the core). The first floorplan assumed
-1,170 x 1,550 um. The outline was derived from the first synthesis, whose
-534,811 um2 of cells and 627,870 um2 of macros give 2,193,738 um2 of core at
-53%, with the first floorplan's aspect ratio kept and the sides snapped to the
-site and row grid. The four macros stand flush with the east edge, leaving
+The partition is a rectangle of 1,288.32 x 1,708.56 um (2,201,172 um2) at
+53% starting utilization (cells and macros over the core). The first
+floorplan assumed 1,170 x 1,550 um. The outline is derived at every build
+from the synthesized netlist, whose 537,463 um2 of cells and 627,870 um2 of
+macros give 2,198,742 um2 of core at 53%, with the first floorplan's aspect
+ratio kept and the sides snapped to the site and row grid. The outline must
+lie between 2,180,000 and 2,210,000 um2, which catches a change of the
+netlist's area. The four macros stand flush with the east edge, leaving
 a logic column about 380 um wide along the west edge. The snapshot RAM is at
 the south edge, mirrored so that its pins face north, with the sector pins and
 the input delay beside it at the west end of the south edge. The MAC lanes and
@@ -532,12 +556,14 @@ TopMetal1 straps, which carry the partition's supply pins.
 Top floorplan
 -------------
 
-The top is a rectangle twice as wide as it is high, 5,412.96 x 2,706.48 um.
-Its width is four partitions with three channels of 29.76 um and margins
-(20 + 4 x 1,286.88 + 3 x 29.76 + 20 = 5,276.80 um). Its height puts the
+The top is a rectangle twice as wide as it is high, 5,443.20 x 2,721.60 um
+(14,814,213 um2, between the limits of 14,700,000 and 14,880,000 um2). Its
+width is at least four partitions with three channels of 29.76 um and margins
+(20 + 4 x 1,288.32 + 3 x 29.76 + 20 = 5,282.56 um). Its height puts the
 partitions, a south margin of 37.80 um and a corridor of 60 um into the two
-thirds below the keep-out ((37.80 + 1,704.78 + 60) / (2/3) = 2,703.87 um).
-Both are snapped to whole rows and sites at 2:1. The four partitions stand
+thirds below the keep-out ((37.80 + 1,708.56 + 60) / (2/3) = 2,709.54 um).
+Both are snapped up to whole rows and sites at 2:1, and the row of partitions
+is centred, with margins of 100.32 um. The four partitions stand
 in a row along the south edge, sector 0 at the west, with channels of at most
 50 um between them. Each top sector pin lies directly south of its partition's
 sector pins. A routing corridor runs along the partitions' north edges, and
@@ -557,6 +583,21 @@ per net. Metal5 straps stand over the SRAMs and cross their Metal4 supply
 pins. The top's TopMetal1 straps lie on the partitions' supply pins, so each
 partition is fed through the top's grid.
 
+Each level is fed at its own TopMetal1 supply pins in its sign-off. The
+partition has 51 pin shapes per net (its 17 straps, each with a stub at the
+north and the south edge). The top has 142 per net on the partitions' strap
+lines (68 at the south edge, 56 at the north edge and 18 short pieces
+between), and the chip's TopMetal2 grid connects to them. The static drops
+at the typical corner and the workload's power, from run 15, are given
+below with their sum per rail.
+
+========== ================= ================= ================= ==========
+Rail       Partition         Top               Sum               Limit
+========== ================= ================= ================= ==========
+VDD        0.065%            0.093%            0.158%            2%
+VSS        0.042%            0.058%            0.100%            2%
+========== ================= ================= ================= ==========
+
 Scan
 ----
 
@@ -564,7 +605,9 @@ Each partition has 12 scan chains of 462 or 463 flip-flops. The top's own
 logic has 8 chains, seven on ``core_clk`` (187 or 188 flip-flops) and the
 last on ``reg_clk`` (86), each of one clock and at most 600 flip-flops. The partitions' chains pass to the top's
 scan ports unregistered. Chains are stitched by placement after a first global
-placement.
+placement. ``make handoff`` traces every chain in the final netlists and
+writes a table of each chain's clock, length, ports and first and last
+flip-flop.
 
 Throughput
 ==========
@@ -575,15 +618,88 @@ prints ``FIGURE snapshot_cycles N``, the mean core cycles per accepted
 snapshot with the sector ports always offering data, which must be at most
 2,560.
 
+Size
+====
+
+The plan estimated 19,000 cells for each partition and 10,000 for the top's
+own logic, about 86,000 placed cells in all, with ceilings of twice these.
+The partition synthesizes to 33,433 cells with ``LANES`` = 1, the smallest
+setting, and the top's own logic to 3,845. The estimates are corrected to
+these figures. They are what the RTL needs, with no cell added or removed to
+meet a number.
+
+The cells of each unit are counted by a synthesis that keeps the hierarchy
+and optimizes across it (``make size-units``). Its totals lie within 0.5% of
+the flat netlist's (33,554 and 3,942 cells), and the partition's breakdown is
+given below against the plan's estimate.
+
+========================= ========= ========== ========== ==========
+Unit                      Instances Cells      Registers  Estimate
+========================= ========= ========== ========== ==========
+sap_zpc_search            1         11,256     1,025      5,500
+\ sap_zpc_cross           1         4,946      164
+\ sap_zpc_fit             1         2,760      393
+\ sap_zpc_cordic          1         2,021      227
+\ sap_zpc_sums            1         1,263      169
+sap_mac_lane              2         9,863      608        5,000
+sap_weight_gen            1         5,577      787        3,000
+sap_search_queue          1         2,188      1,985      2,000 for these four
+sap_detector              1         1,735      280        2,000
+sap_snapshot_buffer       1         670        395        800
+sap_sector_config         1         572        131
+sap_beam_sequencer        1         495        136
+sap_series_store          1         460        197        1,200
+sap_beam_table            1         117        0
+glue and reset            1         621        2
+total                               33,554     5,546      19,500
+========================= ========= ========== ========== ==========
+
+The excess lies in the multipliers, which the estimate counted as narrow.
+Each MAC lane forms its complex product with three 16 x 17-bit products,
+each split into halves of 9 and 8 bits to meet the clock, and accumulates
+into two 38-bit registers. The cross product needs four 16 x 16-bit
+multipliers, and the fit and the CORDIC their own wide arithmetic. The
+weight generator's shading takes four more multipliers. These units alone
+hold 26,696 cells. ``LANES`` = 2 would double the lanes and part of the
+search and give about 50,000 cells, over the ceiling.
+
+The top's own logic is smaller than its estimate with every top unit
+present, because its data are held in the two sounding stores (macros) and
+move in single 64-bit words. Its units are listed below.
+
+========================= ========= ========== ==========
+Unit                      Instances Cells      Registers
+========================= ========= ========== ==========
+sap_sounding_collect      1         1,231      337
+sap_top_config            1         777        433
+sap_stream_formatter      1         600        149
+sap_handover              1         529        198
+sap_sounding_store        1         338        108
+sap_reg_frontend          1         281        82
+sap_strobe_pipe           1         120        84
+sap_reg_crossing          1         4          4
+glue and resets           1         62         4
+total                               3,942      1,399
+========================= ========= ========== ==========
+
+After placement, clock-tree synthesis and repair, each partition holds 38,845
+placed logic cells and the top 7,906 (fill, tap and antenna cells left out,
+``make figures``), 163,286 in all, 1.9 times the plan's 86,000. Utilization
+of the core less macros and blockages is 39.4% at the floorplan and 40.8%
+after placement in the partition, and 2.4% and 2.7% in the top, whose core
+is mostly partitions, channels and the keep-out.
+
 RTL freeze
 ==========
 
 The RTL was frozen at commit 7001770, and changed once since, for a failing
 test (the empty-ping count, in the run records). At that commit the partition
-synthesizes to 33,197 cells with 534,811 um2 of standard cells and
-627,870 um2 of macros, which sets the partition outline of 1,286.88 x
+synthesized to 33,197 cells with 534,811 um2 of standard cells and
+627,870 um2 of macros, which set the partition outline of 1,286.88 x
 1,704.78 um and, with the rules of the top floorplan, the top outline of
-5,412.96 x 2,706.48 um. A later change of the RTL names in its commit the
+5,412.96 x 2,706.48 um. The outlines follow the synthesized area at every
+build, and after the change they are 1,288.32 x 1,708.56 um and 5,443.20 x
+2,721.60 um. A later change of the RTL names in its commit the
 report, review finding or failing test that calls for it.
 
 Verification
