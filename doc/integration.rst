@@ -81,8 +81,8 @@ from the TopMetal1 pins, are given below.
 ========== ================= ================= ========================
 Rail       Partition         Top               Sum, of 2%
 ========== ================= ================= ========================
-VDD        0.065%            0.093%            0.158%
-VSS        0.042%            0.058%            0.100%
+VDD        0.065%            0.108%            0.173%
+VSS        0.042%            0.084%            0.126%
 ========== ================= ================= ========================
 
 The block thus leaves more than 1.8% of each rail's 2% unused. The chip's

@@ -594,8 +594,8 @@ below with their sum per rail.
 ========== ================= ================= ================= ==========
 Rail       Partition         Top               Sum               Limit
 ========== ================= ================= ================= ==========
-VDD        0.065%            0.093%            0.158%            2%
-VSS        0.042%            0.058%            0.100%            2%
+VDD        0.065%            0.108%            0.173%            2%
+VSS        0.042%            0.084%            0.126%            2%
 ========== ================= ================= ================= ==========
 
 Scan

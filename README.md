@@ -13,46 +13,52 @@ store of each partition is rebanked from the withdrawn 2048x64 SRAM onto two
 ![sap_top layout](doc/figures/sap_top.png)
 
 The picture is the routed top with its four partitions, made by
-`make pictures` from the final DEF. The keep-out for the process monitor is
-the empty northeast corner.
+`make pictures` from the final DEF of run 15. The keep-out for the process
+monitor is the empty northeast corner. Both levels at 2,000 pixels, with the
+macros, partitions, channels, corridor and keep-out labelled, are in
+[doc/figures/sap_top_large.png](doc/figures/sap_top_large.png) and
+[doc/figures/sap_sector_large.png](doc/figures/sap_sector_large.png).
 
 ## Status
 
-Both levels are **signed off**. The partition `sap_sector` ended SIGNOFF PASS
-on commit `657ee6f` (run 11 in runs/), and the top `sap_top`, with the four
-partitions merged into its GDS, on commit `25ca1ff` (run 13) and again on
-`07e9dfa` (run 14), whose flow scripts rebuild the same files byte for byte;
-the figures of both levels are in runs/signoff.csv, and the figures below
-come from those commits. The own checks (scan shift through all 56 chains,
-four-state run, bank clock branches, SRAM-input hold, flat timing, floorplan
-check, strict antenna check of the merged top) pass on the same builds.
+Both levels are **signed off from one commit**. A fresh clone of commit
+`7bd5cc2` with an empty build folder ran `make signoff` (run 15 in runs/): it
+rebuilt both levels to GDS, and `sap_sector` and `sap_top` each ended
+SIGNOFF PASS with the die-area limits and the record check against
+runs/signoff.csv, and every own check passed, in 115 minutes. The figures
+below come from that run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.366 ns, hold +0.011 ns | partition sign-off, run 11 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.504 ns, hold +0.096 ns (partitions by their views) | top sign-off, run 14 |
-| flat timing across the hierarchy | not negative | setup +1.372 ns (slow), hold +0.037 ns (fast) | make flat-timing |
-| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload |
-| partition cells | 19,000 planned, 38,000 ceiling | 33,433 synthesized | runs/r01, r08 |
-| top's own cells | 10,000 planned, 20,000 ceiling | 3,853 synthesized | top sign-off, run 14 |
-| SRAMs | 18, no 2048x64 | 18, 0 instances of the 2048x64 at both levels | withdrawn count |
-| partition outline at 53% | derived | 1,286.88 x 1,704.78 um | runs/r01 |
-| top outline, 2:1 | derived | 5,412.96 x 2,706.48 um | runs/r04 |
+| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.361 ns, hold +0.094 ns | run 15 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.456 ns, hold +0.083 ns (partitions by their views) | run 15 |
+| flat timing across the hierarchy | not negative | setup +1.366 ns (slow), hold +0.088 ns (fast) | run 15, make flat-timing |
+| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 15 |
+| partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
+| top's own cells | 3,845 estimate, 20,000 ceiling | 3,845 synthesized | run 15 |
+| placed cells, all levels | about 86,000 planned | 163,286 logic cells (4 x 38,845 + 7,906) | run 15, make figures |
+| utilization, floorplan and placement | 53% starting (cells and macros) | partition 39.4% and 40.8%, top 2.4% and 2.7% of free core | run 15, make figures |
+| partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
+| top outline, 2:1 | 14,700,000 to 14,880,000 um2 | 5,443.20 x 2,721.60 um, 14,814,213 um2 | run 15 |
 | channels between partitions | at most 50 um | 29.76 um | runs/r04 |
-| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 188 (top) | make scan-shift |
-| series read to cross product | 4 cycles | 4 cycles, bank registers +1.36 ns | runs/r06 |
-| static IR drop | 1.0% at each level | partition 0.067%; top passes | sign-off, runs 11 and 14 |
-| power at the workload | not specified | partition 30.6 mW, design 128.9 mW | sign-off, runs 11 and 14 |
-| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | sign-off, runs 11 and 14 |
-| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | runs/r11 |
+| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 15 |
+| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +5.047, +1.361, +7.936, +1.400 ns | run 15 |
+| core_clk at port registers (slow) | reported | partition 1.417 to 1.503 ns (skew 0.086), top 2.502 to 2.566 ns (0.063) | run 15, make figures |
+| reg_clk at port registers (slow) | reported | 0.783 to 0.801 ns (skew 0.018) | run 15, make figures |
+| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 188 (top) | run 15, make scan-shift |
+| static IR drop, VDD | 1.0% a level, 2% summed | 0.065% + 0.108% = 0.173% | run 15 |
+| static IR drop, VSS | 1.0% a level, 2% summed | 0.042% + 0.084% = 0.126% | run 15 |
+| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW | run 15 |
+| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | run 15 |
+| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 15 |
 
 ## Open
 
 | Item | State |
 |---|---|
-| partition cell count | 75% over the plan's estimate, within the ceiling (runs/r01) |
-| partition hold slack | +0.011 ns at sign-off, met at every corner but thin (runs/r09) |
-| density rules | not run at either level: no metal fill is drawn, and the sign-off configurations do not ask for the kit's density rules (runs/r13) |
+| placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
+| density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
+| constraint files | the SDC files read the sign-off's helper script for the port delays' reference; the integration notes give the insertion delays for a flow without it |
 
 ## Building and testing
 
@@ -67,20 +73,27 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels, the partition's flow through placement with the floorplan
-check and the equivalence proof, the top's placement, the withdrawn-shape
-count, the scan shift and four-state simulations with their failing cases,
-the strict antenna check on its failing case, and `signoff run --early` on
-both levels, and ends with a count of passed and failed checks.
+at both levels beside the flow checks, the partition's flow through placement
+with the floorplan check and the equivalence proof, the top's placement, the
+withdrawn-shape count, the scan shift and four-state simulations, the series
+read latency over every bench run, and the failing cases of the strict
+antenna check, the read latency and read stages, the GDS count and the chain
+tracing, and `signoff run --early` on both levels, and ends with a count of
+passed and failed checks. On a clean clone with an empty HOME it passed 20
+of 20 in 942 s while a sign-off ran beside it.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
-rebuilds every level from the checkout, runs the sign-off of each and the
-own checks (among them `make antenna-strict` on the merged top, about a
-quarter of an hour), and builds the hand-off views (`make handoff`, under
-build/handoff/). Both levels' GDS are written without time stamps, so a
-rebuild from the same database gives the same file, and the top's sign-off
-finds the partition's passing run for it.
+rebuilds every level from the checkout, runs the sign-off of each and then
+`make own-checks` (flat timing, scan shift, four-state run, strict antenna
+check, withdrawn shape in the GDS, series read latency and stage slack, cells
+by unit, figures, sign-off excerpts and the hand-off views, each with its
+failing case). `make signoff RELEASE=1` runs the sign-off at the release bars.
+`make handoff` writes the hand-off views under build/handoff/, and
+`make handoff-record` copies its manifest and chain tables into doc/handoff/.
+`make pictures` writes the layout pictures in doc/figures/, also at 2,000
+pixels with the macros labelled. Both levels' GDS are written without time
+stamps, so a rebuild from the same database gives the same file.
 
 ## Documents
 
