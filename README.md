@@ -26,7 +26,7 @@ Both levels are **signed off from one commit**. A fresh clone of commit
 rebuilt both levels to GDS, and `sap_sector` and `sap_top` each ended
 SIGNOFF PASS with the die-area limits and the record check against
 runs/signoff.csv, and every own check passed, in 115 minutes. The figures
-below come from that run.
+below come from that run. Release 1.0 is described below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -59,6 +59,22 @@ below come from that run.
 | placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 | constraint files | the SDC files read the sign-off's helper script for the port delays' reference; the integration notes give the insertion delays for a flow without it |
+
+## Release 1.0
+
+Release 1.0 is commit `709a2ce`, which sets VERSION to 1.0. It contains the
+RTL and testbench, the constraints by mode, the flow and its own checks, the
+specification, interface specification, design review and integration notes,
+and the targets that build the hand-off views (`make handoff`). A fresh clone
+of that commit with an empty build folder ran `make signoff RELEASE=1`
+(run 16): `sap_sector` and `sap_top` each ended SIGNOFF PASS at the release
+bars, with the die-area limits and the record check and nothing pending, and
+every own check passed, in 110 minutes. Its figures equal those of run 15 in
+the table above. At the release bars the kit's extra DRC rules are left out
+of the partition's run (over 10,000 cells); they passed on the same GDS in
+run 15. Open at the release are the items of the table above: the placed
+cell count against the plan, the density rules left to the chip with the
+metal fill, and the constraint files' use of the sign-off's helper script.
 
 ## Building and testing
 
