@@ -25,7 +25,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 13  sap_top, deck setting removed    sign-off    +1.504   0      +0.096 -        0     153,241      r13_top_signoff.rst
 14  sap_top, final flow scripts      sign-off    +1.504   0      +0.096 -        0     153,241      r14_top_signoff.rst
 15  both levels, one make signoff    sign-off    +1.361   0      +0.094 -        0     669,915      r15_closure_signoff.rst
-16  both levels, release 1.0       sign-off    +1.361   0      +0.094 -        0     669,915      r16_release_signoff.rst
+16  both levels, release 1.0         sign-off    +1.361   0      +0.094 -        0     669,915      r16_release_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
