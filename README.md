@@ -95,8 +95,9 @@ withdrawn-shape count, the scan shift and four-state simulations, the series
 read latency over every bench run, and the failing cases of the strict
 antenna check, the read latency and read stages, the GDS count and the chain
 tracing, and `signoff run --early` on both levels, and ends with a count of
-passed and failed checks. On a clean clone with an empty HOME it passed 20
-of 20 in 942 s while a sign-off ran beside it.
+passed and failed checks. On a clean clone of commit `1a7d399` with an empty
+HOME it passed 20 of 20 in 673 s on an idle machine (942 s with a sign-off
+running beside it).
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
