@@ -189,8 +189,10 @@ $(STAMPS)/cts: $(RESULTS)/3_place.def FORCE
 
 route: $(RESULTS)/5_route.odb
 
+ROUTE_SCRIPT := flow/common/route.tcl
+
 $(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(call pnr_cmd,flow/common/route.tcl,$(LOGS)/5_route.log)
+	$(call pnr_cmd,$(ROUTE_SCRIPT),$(LOGS)/5_route.log)
 
 $(STAMPS)/route: $(RESULTS)/4_cts.def FORCE
 	$(call stamp,$@,$(RESULTS)/4_cts.odb flow/common/route.tcl $(COMMON) $(SDC_FUNC),$(PNR_WORDS))
@@ -202,6 +204,9 @@ $(RESULTS)/6_final.def: $(STAMPS)/final
 	$(call sdc_match_cmd,$(LOGS)/6_final.log)
 	python3 scripts/withdrawn_count.py $@ | tee $(REPORTS)/6_final.withdrawn.txt
 
+# Layouts of lower levels merged into the stream
+STREAM_BLOCKS :=
+
 # The stream tool reads the LEF named in its technology file, so a copy names
 # them by absolute path; the memories' bit cells are empty by design
 $(RESULTS)/6_final.gds: $(STAMPS)/stream
@@ -209,12 +214,12 @@ $(RESULTS)/6_final.gds: $(STAMPS)/stream
 	  $(PLATFORM)/sg13g2.lyt > $(RESULTS)/6_final.lyt
 	klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def -rd out_file=$@ \
 	  -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files= \
+	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files=$(STREAM_BLOCKS) \
 	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_.*' \
 	  -r flow/common/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
 
 $(STAMPS)/stream: $(RESULTS)/6_final.def FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.def $(MEMORY_GDS) flow/common/stream.py,$(MEMORY_LEFS))
+	$(call stamp,$@,$(strip $(RESULTS)/6_final.def $(STREAM_BLOCKS) $(MEMORY_GDS) flow/common/stream.py),$(MEMORY_LEFS))
 
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,$(RESULTS)/5_route.odb flow/common/finish.tcl flow/common/checks.tcl $(COMMON) $(SDC_FUNC),$(PNR_WORDS))

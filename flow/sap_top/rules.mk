@@ -136,22 +136,11 @@ $(addprefix $(RESULTS)/,1_synth.v 2_1_floorplan.odb 2_2_scan.odb 2_3_pdn.odb 3_1
 
 # Port buffers and diodes at the partitions' pins ahead of the common
 # routing steps
-$(RESULTS)/5_route.odb: $(STAMPS)/route
-	$(call pnr_cmd,flow/sap_top/route.tcl,$(LOGS)/5_route.log)
+ROUTE_SCRIPT := flow/sap_top/route.tcl
 
 # The partitions' layouts come from their own GDS, merged cell by cell so
-# that no cell is drawn twice; the memories' bit cells are empty by design
-$(RESULTS)/6_final.gds: $(STAMPS)/stream
-	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MEMORY_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
-	  $(PLATFORM)/sg13g2.lyt > $(RESULTS)/6_final.lyt
-	klayout -zz -rd design_name=$(TOP) -rd in_def=$(RESULTS)/6_final.def -rd out_file=$@ \
-	  -rd tech_file=$(RESULTS)/6_final.lyt -rd layer_map=$(PLATFORM)/sg13g2.map \
-	  -rd cell_files="$(PLATFORM)/gds/sg13g2_stdcell.gds $(MEMORY_GDS)" -rd block_files=$(PARTITION_RESULTS)/6_final.gds \
-	  -rd allow_empty='RM_IHPSG13_1P_BITKIT_16x2_.*' \
-	  -r flow/common/stream.py > $(LOGS)/6_final.gds.log 2>&1 || { tail -20 $(LOGS)/6_final.gds.log; exit 1; }
-
-$(STAMPS)/stream: $(RESULTS)/6_final.def FORCE
-	$(call stamp,$@,$(RESULTS)/6_final.def $(PARTITION_RESULTS)/6_final.gds $(MEMORY_GDS) flow/common/stream.py,$(MEMORY_LEFS))
+# that no cell is drawn twice
+STREAM_BLOCKS := $(PARTITION_RESULTS)/6_final.gds
 
 # Distance from each core-domain port to its register
 place: $(REPORTS)/3_place.ports.txt
