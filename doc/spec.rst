@@ -535,8 +535,9 @@ The partition is a rectangle of 1,288.32 x 1,708.56 um (2,201,172 um2) at
 floorplan assumed 1,170 x 1,550 um. The outline is derived at every build
 from the synthesized netlist, whose 537,463 um2 of cells and 627,870 um2 of
 macros give 2,198,742 um2 of core at 53%, with the first floorplan's aspect
-ratio kept and the sides snapped to the site and row grid. The outline must
-lie between 2,180,000 and 2,210,000 um2, which catches a change of the
+ratio kept and the sides snapped to the site and row grid. The snapping
+leaves the starting utilization just under 53% (section Size). The outline
+must lie between 2,180,000 and 2,210,000 um2, which catches a change of the
 netlist's area. The four macros stand flush with the east edge, leaving
 a logic column about 380 um wide along the west edge. The snapshot RAM is at
 the south edge, mirrored so that its pins face north, with the sector pins and
@@ -684,10 +685,35 @@ total                               3,942      1,399
 
 After placement, clock-tree synthesis and repair, each partition holds 38,845
 placed logic cells and the top 7,906 (fill, tap and antenna cells left out,
-``make figures``), 163,286 in all, 1.9 times the plan's 86,000. Utilization
-of the core less macros and blockages is 39.4% at the floorplan and 40.8%
-after placement in the partition, and 2.4% and 2.7% in the top, whose core
-is mostly partitions, channels and the keep-out.
+``make figures``), 163,286 in all, 1.9 times the plan's 86,000.
+
+``make figures`` reports utilization under two names. The starting
+utilization is the area of standard cells and macros over the core, by which
+the partition outline is sized. It is taken from the floorplan database
+(2_1_floorplan), where the core still equals the outline, before scan flops
+are swapped in and, in the partition, before the grid takes out the edge
+rows. The free-core utilization is the standard-cell area over the core less
+macros, partitions and full placement blockages, after the grid (2_3_pdn)
+and after placement (3_3_place). Both are given below for each level.
+
+============ ========== ===================== =====================
+Level        Starting   Free core, floorplan  Free core, placement
+============ ========== ===================== =====================
+sap_sector   52.94%     39.37%                40.83%
+sap_top      61.33%     2.37%                 2.73%
+============ ========== ===================== =====================
+
+The partition's starting utilization equals the figure that the outline
+script prints for the synthesized netlist, because its floorplan adds no
+cell. The top outline follows from the partition's outline and the
+keep-out, not from a utilization target, and its figure is taken by the same
+rule. The macros at the top are the four partitions (8,804,688 um2) and the
+two sounding stores (186,361 um2). The keep-out is a placement blockage, not
+a macro, so its 987,614 um2 stay in the core and count as neither cells nor
+macros. The top's floorplan inserts 512 port buffers (3,716 um2), which put
+its figure 0.03 points above the 61.30% of the synthesized netlist. The
+top's free-core figure is low because its few cells stand in a large band,
+corridor and channels.
 
 RTL freeze
 ==========

@@ -29,6 +29,7 @@ endef
 
 figures-level:
 	mkdir -p $(REPORTS) $(LOGS)
+	$(call figures_cmd,2_1_floorplan)
 	$(call figures_cmd,2_3_pdn)
 	$(call figures_cmd,3_3_place)
 	$(MAKE) --no-print-directory figures-final
@@ -38,11 +39,15 @@ figures-final:
 	cat $(REPORTS)/6_final.figures.txt
 
 # The final figures of the partition without the rows of the earlier stages,
-# and with every port left out, must fail on both
+# and with every port left out, must fail on both. The run is named through
+# a variable so that make -n prints it rather than running it and failing.
+FIGURES_FAILS_MAKE = $(MAKE) --no-print-directory BLOCK=sap_sector REPORTS=$(FIGURES_FAILS) LOGS=$(FIGURES_FAILS)
+
 figures-fails:
 	rm -rf $(FIGURES_FAILS) && mkdir -p $(FIGURES_FAILS)
-	status=0; ( FIGURES_LEFT_OUT='*' $(MAKE) --no-print-directory BLOCK=sap_sector REPORTS=$(FIGURES_FAILS) \
-	  LOGS=$(FIGURES_FAILS) figures-final ) > $(FIGURES_FAILS)/make.log 2>&1 || status=$$?; test $$status -ne 0
+	status=0; ( FIGURES_LEFT_OUT='*' $(FIGURES_FAILS_MAKE) figures-final ) > $(FIGURES_FAILS)/make.log 2>&1 \
+	  || status=$$?; test $$status -ne 0
+	grep '^FAIL no utilization row of 2_1_floorplan' $(FIGURES_FAILS)/6_final.figures.txt
 	grep '^FAIL no utilization row of 2_3_pdn' $(FIGURES_FAILS)/6_final.figures.txt
 	grep '^FAIL no utilization row of 3_3_place' $(FIGURES_FAILS)/6_final.figures.txt
 	grep '^FAIL no port register on core_clk' $(FIGURES_FAILS)/6_final.figures.txt

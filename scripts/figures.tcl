@@ -18,48 +18,85 @@ proc microns2 {area} {
   expr {double($area) / $dbu / $dbu}
 }
 
+# Overlaps counted once, and only inside the core
+proc covered_area {shapes} {
+  global core_set
+  if {![llength $shapes]} { return 0.0 }
+  set union [lindex $shapes 0]
+  foreach shape [lrange $shapes 1 end] {
+    set union [odb::orSet $union $shape]
+  }
+  set area 0.0
+  foreach rect [odb::getRectangles [odb::andSet $union $core_set]] {
+    set area [expr {$area + double([$rect dx]) * [$rect dy]}]
+  }
+  return $area
+}
+
 # ============================================================================
 # Utilization
 # ============================================================================
 
-# Standard-cell area over the core less the macros, the partitions and the
-# placement blockages that allow no cell at all. Each row is written by the
-# session of its own stage and collected by the final one.
+# Each row is written by the session of its own stage and collected by the
+# final one
 if {$stage ne "6_final"} {
-  set core      [$design getCoreArea]
-  set core_set  [odb::newSetFromRect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
-  set cells     0
-  set cell_area 0.0
-  set blocked   {}
+  set core            [$design getCoreArea]
+  set core_set        [odb::newSetFromRect [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+  set core_area       [expr {double([$core dx]) * [$core dy]}]
+  set cells           0
+  set cell_area       0.0
+  set memories        0
+  set memory_area     0.0
+  set partitions      0
+  set partition_area  0.0
+  set macro_shapes    {}
+  set blockage_shapes {}
   foreach inst [$design getInsts] {
     set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} {
       set box [$inst getBBox]
-      lappend blocked [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend macro_shapes [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[info exists partition_master] && [$master getName] eq $partition_master} {
+        incr partitions
+        set partition_area [expr {$partition_area + $area}]
+      } else {
+        incr memories
+        set memory_area [expr {$memory_area + $area}]
+      }
     } else {
       incr cells
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+      set cell_area [expr {$cell_area + $area}]
     }
   }
   foreach blockage [$design getBlockages] {
     if {[$blockage isSoft] || ([$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100)} continue
     set box [$blockage getBBox]
-    lappend blocked [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend blockage_shapes [odb::newSetFromRect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 
-  # Overlaps counted once, and only inside the core
-  set blocked_area 0.0
-  if {[llength $blocked]} {
-    set union [lindex $blocked 0]
-    foreach shape [lrange $blocked 1 end] {
-      set union [odb::orSet $union $shape]
+  # Starting utilization: cells and macros over the whole core, as the
+  # partition's outline is sized from the synthesized netlist. Blockages,
+  # the top's keep-out among them, stay in the core and count as neither.
+  if {$stage eq "2_1_floorplan"} {
+    set used_area [expr {$cell_area + $memory_area + $partition_area}]
+    if {!$cells || $core_area <= 0} {
+      error "figures: $stage of $block has $cells standard cells and [format %.0f [microns2 $core_area]] um2 of core"
     }
-    foreach rect [odb::getRectangles [odb::andSet $union $core_set]] {
-      set blocked_area [expr {$blocked_area + double([$rect dx]) * [$rect dy]}]
-    }
+    set row [format "%s %d %.0f %d %.0f %d %.0f %.0f %.0f %.2f%%" $stage \
+      $cells [microns2 $cell_area] $memories [microns2 $memory_area] $partitions [microns2 $partition_area] \
+      [microns2 [covered_area $blockage_shapes]] [microns2 $core_area] [expr {100.0 * $used_area / $core_area}]]
+    set handle [open $reports/$stage.figures.txt w]
+    puts $handle $row
+    close $handle
+    puts $row
+    exit
   }
-  set core_area [expr {double([$core dx]) * [$core dy]}]
-  set free_area [expr {$core_area - $blocked_area}]
+
+  # Free-core utilization: standard-cell area over the core less the macros,
+  # the partitions and the placement blockages that allow no cell at all
+  set blocked_area [covered_area [concat $macro_shapes $blockage_shapes]]
+  set free_area    [expr {$core_area - $blocked_area}]
   if {!$cells || $free_area <= 0} {
     error "figures: $stage of $block has $cells standard cells and [format %.0f [microns2 $free_area]] um2 of free core"
   }
@@ -75,23 +112,50 @@ if {$stage ne "6_final"} {
 
 set lines [list "$block figures from $results/6_final.odb" ""]
 
-lappend lines "Utilization: standard-cell area over the core less macros, partitions and full placement blockages"
-lappend lines ""
-lappend lines [format "%-10s %7s %12s %12s %12s %12s %8s" stage cells "cells um2" "core um2" "blocked um2" "free um2" util]
-foreach earlier {2_3_pdn 3_3_place} {
+# The row of an earlier stage, if its session wrote one after the database
+proc earlier_row {earlier fields} {
+  global reports results failures
   set file $reports/$earlier.figures.txt
   if {![file exists $file] || [file mtime $file] < [file mtime $results/$earlier.odb]} {
     lappend failures "no utilization row of $earlier newer than its database ($file)"
-    continue
+    return
   }
   set handle [open $file]
   set row [string trim [read $handle]]
   close $handle
-  if {[lindex $row 0] ne $earlier || [llength $row] != 7} {
+  if {[lindex $row 0] ne $earlier || [llength $row] != $fields} {
     lappend failures "unparsed utilization row in $file: $row"
-    continue
+    return
   }
-  lappend lines $row
+  return $row
+}
+
+lappend lines "Starting utilization at 2_1_floorplan: standard cells and macros over the core"
+lappend lines ""
+set row [earlier_row 2_1_floorplan 10]
+if {$row ne ""} {
+  lappend lines [format "%-34s %8s %12s" part count um2]
+  foreach label {"standard cells" memories partitions} {count area} [lrange $row 1 6] {
+    lappend lines [format "%-34s %8d %12.0f" $label $count $area]
+  }
+  lassign [lrange $row 7 end] blocked_area core_area starting_utilization
+  lappend lines [format "%-34s %8s %12.0f" "core" "" $core_area]
+  lappend lines [format "%-34s %8s %12.0f" "full placement blockages in core" "" $blocked_area]
+  lappend lines [format "%-34s %8s %12s" "starting utilization" "" $starting_utilization]
+  lappend lines ""
+  lappend lines "Memories and partitions are the macros. Blockages stay in the core and count as"
+  lappend lines "neither cells nor macros."
+}
+lappend lines ""
+
+lappend lines "Free-core utilization: standard-cell area over the core less macros, partitions and full placement blockages"
+lappend lines ""
+lappend lines [format "%-10s %7s %12s %12s %12s %12s %8s" stage cells "cells um2" "core um2" "blocked um2" "free um2" util]
+foreach earlier {2_3_pdn 3_3_place} {
+  set row [earlier_row $earlier 7]
+  if {$row ne ""} {
+    lappend lines $row
+  }
 }
 lappend lines ""
 

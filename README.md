@@ -37,7 +37,8 @@ below come from that run. Release 1.0 is described below.
 | partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
 | top's own cells | 3,845 estimate, 20,000 ceiling | 3,845 synthesized | run 15 |
 | placed cells, all levels | about 86,000 planned | 163,286 logic cells (4 x 38,845 + 7,906) | run 15, make figures |
-| utilization, floorplan and placement | 53% starting (cells and macros) | partition 39.4% and 40.8%, top 2.4% and 2.7% of free core | run 15, make figures |
+| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | make figures |
+| free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 39.4% at the floorplan and 40.8% after placement, top 2.4% and 2.7% | run 15, make figures |
 | partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
 | top outline, 2:1 | 14,700,000 to 14,880,000 um2 | 5,443.20 x 2,721.60 um, 14,814,213 um2 | run 15 |
 | channels between partitions | at most 50 um | 29.76 um | runs/r04 |
