@@ -295,6 +295,7 @@ own-checks:
 	$(MAKE) flat-timing scan-shift scan-shift-fails fourstate fourstate-fails antenna-strict antenna-strict-fails
 	$(MAKE) withdrawn-gds withdrawn-gds-fails
 	$(MAKE) series-latency series-latency-fails series-stages series-stages-fails
+	$(MAKE) memory-enables memory-enables-fails
 	$(MAKE) size-units BLOCK=sap_sector
 	$(MAKE) size-units BLOCK=sap_top
 	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
@@ -313,3 +314,4 @@ include mk/pictures.mk
 include mk/handoff.mk
 include mk/figures.mk
 include flow/sap_top/rules.mk
+include mk/enables.mk

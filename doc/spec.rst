@@ -431,6 +431,54 @@ sap_top    u_sounding_store1_ram     RM_IHPSG13_1P_256x64_c2_bm_bist    sounding
 
 The design holds 4 x 4 + 2 = 18 SRAMs and no RM_IHPSG13_1P_2048x64_c2_bm_bist.
 
+Memory enables
+--------------
+
+Each SRAM is selected only in the cycles that its schedule names, because
+every selected cycle costs the power of an access in every ping. A write is a
+cycle with ``A_MEN`` and ``A_WEN`` high, and a read is a cycle with ``A_MEN``
+and ``A_REN`` high and ``A_WEN`` low. The wrapper drives ``A_REN`` as the
+inverse of ``A_WEN``, so read enable is also high in idle cycles, where it has
+no effect while ``A_MEN`` is low. ``A_REN`` must never be high together with
+``A_WEN``, because the macro then also drives the written word on ``A_DOUT``.
+
+The write and read cycles of every SRAM are given in the following table.
+``A_MEN`` is high in exactly these cycles and ``A_WEN`` in the write cycles
+alone, and no cycle holds both a read and a write of the same SRAM.
+
+===================== ======= ===== ================================ ==================================
+Instance              Shape   Count Write cycles                     Read cycles
+===================== ======= ===== ================================ ==================================
+u_snapshot_ram        64x64   4     a beat reaches the element       the lanes read an element
+                                    counter, 4 cycles after the
+                                    sector port accepts it
+u_beam_table_ram      256x32  4     the arbiter grants a detector    the arbiter grants a step read, a
+                                    write or a configuration write   detector read or a configuration read
+u_series_bank0_ram    1024x64 4     a beam pair of beams 0 to 31     the search's read of beams 0 to 31
+                                    is written                       is accepted
+u_series_bank1_ram    1024x64 4     a beam pair of beams 32 to 63    the search's read of beams 32 to 63
+                                    is written                       is accepted
+u_sounding_store0_ram 256x64  1     a sounding of an even ping is    the formatter reads store 0 while
+                                    stored                           it streams
+u_sounding_store1_ram 256x64  1     a sounding of an odd ping is     the formatter reads store 1 while
+                                    stored                           it streams
+===================== ======= ===== ================================ ==================================
+
+A store streams from the cycle after the formatter starts its ping until it
+becomes empty, one cycle after its last word is taken.
+
+A checker bound to each of the 18 SRAMs compares its pins with this table in
+every cycle after reset, and an unknown pin also fails it. It runs in the
+project's own run of every bench test (``make memory-enables``), which also
+requires a read and a write of every SRAM over the twelve runs. The sign-off's
+bench refuses the checker because it reaches inside the design, and the
+sign-off also runs that bench on netlists, where these instances are
+flattened, so the check runs beside it as the series read latency check does.
+``make memory-enables-fails`` recreates the three mutants of section
+Verification that change a memory's enables, on copies of the RTL. The
+scoreboard alone passes each of them, and the check fails each at the
+memories it changes.
+
 Top sap_top
 ===========
 
@@ -755,23 +803,31 @@ test=reset_random (two seeds)   both resets at their minimum lengths from random
 =============================== ==========================================================
 
 The project's own checks add a scan shift through every chain of both
-levels, a four-state simulation after reset, a check of the series banks'
-clock branches and of the hold into every SRAM input, flat timing across the
-hierarchy, a check of the floorplan against its targets, and a strict antenna
-check of the merged top's GDS, in which a diode protects a gate only on the
-layers up to the one that joins it (``make antenna-strict``). Each is seen to
-fail on a bad input kept for it.
+levels, a four-state simulation after reset, the enables of every SRAM in
+every bench run, a check of the series banks' clock branches and of the hold
+into every SRAM input, flat timing across the hierarchy, a check of the
+floorplan against its targets, and a strict antenna check of the merged top's
+GDS, in which a diode protects a gate only on the layers up to the one that
+joins it (``make antenna-strict``). Each is seen to fail on a bad input kept
+for it.
 
-Five mutants of the sign-off's draw survive because they change no port in
-any cycle:
+Two mutants of the sign-off's draw survive, because neither a port nor a
+memory pin shows them in any cycle:
 
 - the CORDIC's comparison ``y >= 0`` read as ``y >= 1`` at iteration 8,
-  where y = 0 adds or subtracts ``y >>> 7`` = 0 either way;
+  where y = 0 adds or subtracts ``y >>> 7`` = 0 either way, and whose result
+  reaches a memory only through the sounding port, which it leaves unchanged;
 - ``cfg_rvalid`` without reset, which clears at the first clock edge of any
-  reset while the top's return stage is still held in it;
-- A_REN high during a series-bank write, whose shown word the merge register
-  never takes, since it takes a bank's output only after a read of it;
-- a series bank always enabled, whose extra reads the merge register takes
-  only in cycles of real reads, which return the same word;
-- both sounding stores read while one streams, where the idle store's output
-  is used only while that store itself streams.
+  reset while the top's return stage is still held in it, and which drives
+  no memory.
+
+Three more change no port, so the sign-off's bench passes them, but each
+changes a memory's enables in every ping. The memory enable check (section
+Memory enables) fails each of them:
+
+- A_REN high during a series-bank write, which raises ``A_REN`` together
+  with ``A_WEN``;
+- a series bank always enabled, which raises its ``A_MEN`` in cycles with no
+  read or write of that bank;
+- both sounding stores read while one streams, which raises the idle store's
+  ``A_MEN`` in cycles that read only the other.

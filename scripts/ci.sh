@@ -122,6 +122,10 @@ check early_sap_top       verdict "$OUT/early_sap_top.txt" signoff/sap_top.toml 
 check series_latency      make series-latency-fails THREADS="$THREADS"
 check series_stages_bad   make series-stages-fails THREADS="$THREADS"
 
+# Every memory's enables on every bench run, and on the three variants that
+# change only enables, which the scoreboard alone passes
+check memory_enables      make memory-enables-fails THREADS="$THREADS"
+
 # The withdrawn shape in a GDS, and scan chain tracing, on their failing cases
 check withdrawn_gds_bad   make withdrawn-gds-fails
 check scan_chains_bad     make handoff-chains-fails
