@@ -31,9 +31,10 @@ manifest        MANIFEST                           name, size and SHA-256 of eve
 
 The SPEF files come from one extraction with the kit's rules and the
 technology LEF's cut resistances. The kit's rules are nominal only, so the
-maximum and minimum RC files scale every capacitance by 1.12 and 0.88 in
-their ``*C_UNIT`` line, as the block's sign-off does. The chip's SPEF reader
-must take a unit line other than 1.
+maximum and minimum RC files carry every capacitance (ground, coupling and
+each net's total) multiplied by 1.12 and 0.88, as the block's sign-off
+scales them. Resistances are the same in all three files. Every file has
+the standard unit lines (``*C_UNIT 1 PF``, ``*R_UNIT 1 OHM``).
 
 The constraint files read ``at_mean_arrival`` from the sign-off's helper
 script, which places each port delay at the mean clock arrival of the

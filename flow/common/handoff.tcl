@@ -34,7 +34,8 @@ if {$corner eq "lef"} {
 # Parasitics
 # ============================================================================
 
-# One extraction gives the SPEF of every RC corner
+# One extraction gives the SPEF of every RC corner, each with its scaled
+# capacitances under the standard unit line
 if {$corner eq "spef"} {
   set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   set raw   $output.raw
@@ -42,7 +43,7 @@ if {$corner eq "spef"} {
   write_spef $raw
   dict for {rc scale} $rc_scales {
     set spef    [string map [list % $rc] $output]
-    set escaped [write_scaled_spef $raw $spef $scale]
+    set escaped [write_scaled_spef $raw $spef $scale values]
     puts "Handoff: [file tail $spef], $rc RC, capacitance times $scale, $escaped names escaped"
   }
   file delete $raw

@@ -49,24 +49,41 @@ proc restore_cut_resistances {ohms} {
 }
 
 # Parasitics by the kit's rules, which are nominal only. Maximum and minimum
-# RC scale every capacitance by 1.12 and 0.88 in the unit line, as the
-# sign-off's timing does. The writer leaves the brackets bare in a name such
-# as scan_in[0]_scan, where they are no bus index, and a timer then finds no
+# RC scale every capacitance by 1.12 and 0.88, as the sign-off's timing does:
+# in the unit line for the flow's own views, or with "values" in each ground
+# and coupling capacitance and net total under the standard unit line, as
+# delivered. The writer leaves the brackets bare in a name such as
+# scan_in[0]_scan, where they are no bus index, and a timer then finds no
 # such net, so they are escaped.
 set rc_scales {max 1.12 nom 1 min 0.88}
 
-proc write_scaled_spef {raw output scale} {
+proc write_scaled_spef {raw output scale {where unit}} {
   set input   [open $raw]
   set rewrite [open $output w]
   set escaped 0
   set units   0
+  set section ""
+  set scaled  0
   while {[gets $input line] >= 0} {
     if {$line eq "*C_UNIT 1 PF"} {
-      set line "*C_UNIT $scale PF"
+      if {$where eq "unit"} {
+        set line "*C_UNIT $scale PF"
+      }
       incr units
     } elseif {[regexp {^(\*[0-9]+ )(\S*[^\\]\[[0-9]+\]\S+)$} $line -> index name]} {
       set line $index[regsub -all {([^\\])([][])} $name {\1\\\2}]
       incr escaped
+    } elseif {$where eq "values"} {
+      if {[string index $line 0] eq "*"} {
+        set section [lindex [split $line " "] 0]
+        if {$section eq "*D_NET"} {
+          set line [scale_last_field $line $scale]
+          incr scaled
+        }
+      } elseif {$section eq "*CAP" && $line ne ""} {
+        set line [scale_last_field $line $scale]
+        incr scaled
+      }
     }
     puts $rewrite $line
   }
@@ -75,5 +92,21 @@ proc write_scaled_spef {raw output scale} {
   if {$units != 1} {
     error "views: $units capacitance unit lines in [file tail $output], one expected"
   }
+  if {$where eq "values" && !$scaled} {
+    error "views: no capacitance scaled in [file tail $output]"
+  }
   return $escaped
+}
+
+proc scale_last_field {line scale} {
+  if {$scale == 1} {
+    return $line
+  }
+  set fields [split $line " "]
+  set value  [lindex $fields end]
+  if {![string is double -strict $value]} {
+    error "views: no capacitance at the end of the SPEF line '$line'"
+  }
+  lset fields end [format %.6g [expr {$value * $scale}]]
+  join $fields " "
 }
