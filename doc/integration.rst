@@ -24,22 +24,56 @@ abstract        <level>.lef                        placement and routing at the 
 timing          <level>_{slow,typ,fast}.lib        one corner a file, each from its own run
 netlist         <level>.v                          final netlist, scan stitched
 parasitics      <level>_rc{max,nom,min}.spef       with the slow, typical and fast Liberty
-constraints     <level>.sdc, <level>_shift.sdc     functional and scan-shift modes
+constraints     <level>_{slow,typ,fast}.sdc        functional mode, one file a corner
+constraints     <level>_shift_{slow,typ,fast}.sdc  scan-shift mode, one file a corner
 scan chains     <level>_chains.txt                 chain, clock, length, ports, end flops
 manifest        MANIFEST                           name, size and SHA-256 of every file
 =============== ================================== ==========================================
 
-The SPEF files come from one extraction with the kit's rules and the
-technology LEF's cut resistances. The kit's rules are nominal only, so the
+The SPEF files come from one extraction of the final DEF by OpenROAD, the
+sign-off's own extractor, with the kit's rules and the technology LEF's cut
+resistances. Two extractions of one layout give the same bytes. The kit's rules are nominal only, so the
 maximum and minimum RC files carry every capacitance (ground, coupling and
 each net's total) multiplied by 1.12 and 0.88, as the block's sign-off
 scales them. Resistances are the same in all three files. Every file has
 the standard unit lines (``*C_UNIT 1 PF``, ``*R_UNIT 1 OHM``).
 
-The constraint files read ``at_mean_arrival`` from the sign-off's helper
-script, which places each port delay at the mean clock arrival of the
-block's registers. A chip flow without that script must put each port
-delay at the insertion delays given in the section on timing below.
+The constraint files hold standard SDC commands with literal values and
+read no script. ``make handoff`` writes them from the block's own
+constraint files and keeps their comments, the reason of every exception
+among them. Every clock is propagated, and every port delay counts from the
+clock pin of one register, named with ``-clock`` and ``-reference_pin``.
+That register is the one whose clock arrival lies nearest the mean arrival
+at its clock's registers (macros, clock gates and partitions left out) on
+the final layout. The nearest register differs between corners, and the
+block's sign-off resolves it in one session for each corner, so each mode
+has one file for each corner, to be read with that corner's Liberty and
+SPEF. A single file for all three corners would have moved the top's worst
+setup slack by 12 ps. The reference pins are listed below, and each serves
+both modes.
+
+========== ======== ======= ==========================================================
+Level      Clock    Corner  Reference pin
+========== ======== ======= ==========================================================
+sap_sector core_clk slow    ``u_search_queue.g_stage[40].held[3]$_DFF_P_/CLK``
+sap_sector core_clk typical ``u_search_queue.g_stage[47].held[1]$_DFF_P_/CLK``
+sap_sector core_clk fast    ``u_search_queue.g_stage[30].held[2]$_DFF_P_/CLK``
+sap_top    core_clk slow    ``u_strobe_pipe.previous_sample[1]$_DFF_PP0_/CLK``
+sap_top    core_clk typical ``u_handover.g_store[0].g_pair[1].left_quality[5]$_DFF_P_/CLK``
+sap_top    core_clk fast    ``u_top_config.dropped_count[14]$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  all     ``u_reg_frontend.access_wdata[10]$_DFFE_PP_/CLK``
+========== ======== ======= ==========================================================
+
+``make handoff-sdc-check`` reads each delivered file in a timing session of
+its own with only the hand-off netlist, the corner's SPEF and the Liberty of
+the cells, the memories and, at the top, the partitions. It compares the
+worst setup and hold slack at the file's corner, over all paths and over
+the port paths, with the block's own constraint file read as the sign-off
+reads it, on the same netlist and parasitics, and fails on a difference
+over 1 ps, on a name that matches nothing or on a file that reads a script.
+Both modes of both levels agree to the picosecond at every corner, and the
+worst slacks equal the sign-off's (partition setup +1.361 ns and hold
++0.094 ns, top +1.456 ns and +0.083 ns).
 
 Outline and layers
 ==================

@@ -17,9 +17,10 @@ HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb v gds,$(B
 HANDOFF_FILES  := $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
                   $(foreach pair,$(HANDOFF_CORNERS),$(level)_$(call corner_of,$(pair)).lib) \
                   $(foreach pair,$(HANDOFF_CORNERS),$(level)_rc$(call rc_of,$(pair)).spef) \
-                  $(level).sdc $(level)_shift.sdc $(level)_chains.txt)
+                  $(foreach pair,$(HANDOFF_CORNERS),$(level)_$(call corner_of,$(pair)).sdc) \
+                  $(foreach pair,$(HANDOFF_CORNERS),$(level)_shift_$(call corner_of,$(pair)).sdc) $(level)_chains.txt)
 
-.PHONY: handoff handoff-record handoff-chains-fails
+.PHONY: handoff handoff-record handoff-chains-fails handoff-sdc-check handoff-sdc-fails
 
 # ============================================================================
 # Views
@@ -33,26 +34,59 @@ $(call pnr_cmd,flow/common/handoff.tcl,$(HANDOFF_WORK)/logs/$(5).log)
 endef
 
 # One extraction for the SPEF of every RC, then one corner a session, so that
-# no timing view takes another corner's delays
+# no timing view takes another corner's delays. The parasitics are extracted
+# from the DEF by OpenROAD, the sign-off's extractor: the router's own
+# extraction gave the partition's worst setup path 70 ps less slack than the
+# sign-off.
 # $(call handoff_timing,LEVEL,VIEWS)
 define handoff_timing
-$(call handoff_session,$(1),$(2),spef,$(HANDOFF)/$(1)_rc%.spef,$(1)_spef)
+HANDOFF_DEF=$(HANDOFF_WORK)/$(1)/6_final.def HANDOFF_LEFS="$$(ls $(2)/lef/*.lef | tr '\n' ' ')" HANDOFF_OUTPUT=$(HANDOFF)/$(1)_rc%.spef \
+openroad -no_init -no_splash -exit -threads $(THREADS) -log $(HANDOFF_WORK)/logs/$(1)_spef.log flow/common/handoff_spef.tcl > /dev/null 2>&1 \
+  || { tail -20 $(HANDOFF_WORK)/logs/$(1)_spef.log; exit 1; }
 $(foreach pair,$(HANDOFF_CORNERS),$(call handoff_session,$(1),$(2),$(call corner_of,$(pair)),$(HANDOFF)/$(1)_$(call corner_of,$(pair)).lib,$(1)_$(call corner_of,$(pair)),$(HANDOFF)/$(1)_rc$(call rc_of,$(pair)).spef)
 )
 endef
 
-# Netlist, layout, database and constraints of a level. The database is
-# copied first, since a flow run may rewrite it meanwhile. The timing views
+# Netlist, layout, databases and constraints of a level. The databases are
+# copied first, since a flow run may rewrite them meanwhile. The timing views
 # are written without the port drivers, which would count a driving cell
 # into every arc.
 # $(call handoff_level,LEVEL)
 define handoff_level
 mkdir -p $(HANDOFF_WORK)/$(1)
-cp $(BUILD)/$(1)/6_final.odb $(HANDOFF_WORK)/$(1)/
+cp $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(HANDOFF_WORK)/$(1)/
 cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1).gds
 cp $(BUILD)/$(1)/6_final.v   $(HANDOFF)/$(1).v
-cp constraints/$(1).sdc constraints/$(1)_shift.sdc $(HANDOFF)/
 grep -v '^set_driving_cell' constraints/$(1).sdc > $(HANDOFF_WORK)/$(1)/timing.sdc
+endef
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+# The views that a level's constraint sessions read. The top takes its
+# partitions by their hand-off views.
+HANDOFF_SDC_PARTITION := --lef $(HANDOFF)/sap_sector.lef $(foreach pair,$(HANDOFF_CORNERS),--lib $(call corner_of,$(pair))=$(HANDOFF)/sap_sector_$(call corner_of,$(pair)).lib)
+
+# $(call handoff_sdc_views,LEVEL)
+define handoff_sdc_views
+--top $(1) --netlist $(HANDOFF)/$(1).v --memory-libs $(VIEWS)/lib --lef $(wildcard $(VIEWS)/lef/*.lef) \
+$(foreach pair,$(HANDOFF_CORNERS),--spef $(call corner_of,$(pair))=$(HANDOFF)/$(1)_rc$(call rc_of,$(pair)).spef) \
+$(if $(filter sap_top,$(1)),$(HANDOFF_SDC_PARTITION))
+endef
+
+# Each mode's file at each corner in standard commands, with the reference
+# pins of the sign-off's SDC script resolved on the final netlist and that
+# corner's parasitics. The script picks the register nearest the mean clock
+# arrival, which differs by corner, and the sign-off reads a file in one
+# session a corner; one file for all corners moved the top's worst setup by
+# 12 ps. The sign-off's timer resolves them, since the router's session takes
+# the script's reduced half, which chose another register on the partition.
+# $(call handoff_sdc,LEVEL)
+define handoff_sdc
+python3 scripts/handoff_sdc.py write $(call handoff_sdc_views,$(1)) \
+  --sdc constraints/$(1).sdc $(HANDOFF)/$(1)_%.sdc --sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)_shift_%.sdc \
+  --log-prefix $(HANDOFF_WORK)/logs/ --jobs $(THREADS)
 endef
 
 handoff: views
@@ -68,6 +102,7 @@ handoff: views
 	ABSTRACT_CORNER=lef ABSTRACT_OUTPUT=$(HANDOFF)/sap_sector.lef \
 	$(call pnr_cmd,flow/sap_top/abstract.tcl,$(HANDOFF_WORK)/logs/sap_sector_lef.log)
 	$(call handoff_timing,sap_sector,$(VIEWS))
+	$(call handoff_sdc,sap_sector)
 	python3 scripts/scan_chains.py --netlist $(HANDOFF)/sap_sector.v --lef $(CELL_LEF) $(VIEWS)/lef/*.lef \
 	  --output $(HANDOFF)/sap_sector_chains.txt
 
@@ -79,8 +114,12 @@ handoff: views
 	for corner in $(CORNERS); do cp $(HANDOFF)/sap_sector_$${corner%%_*}.lib $(HANDOFF_WORK)/sap_top/views/lib/sap_sector_$$corner.lib; done
 	$(call handoff_session,sap_top,$(HANDOFF_WORK)/sap_top/views,lef,$(HANDOFF)/sap_top.lef,sap_top_lef)
 	$(call handoff_timing,sap_top,$(HANDOFF_WORK)/sap_top/views)
+	$(call handoff_sdc,sap_top)
 	python3 scripts/scan_chains.py --netlist $(HANDOFF)/sap_top.v --lef $(CELL_LEF) $(VIEWS)/lef/*.lef $(HANDOFF)/sap_sector.lef \
 	  --block sap_sector=$(HANDOFF)/sap_sector_chains.txt --output $(HANDOFF)/sap_top_chains.txt
+
+	@echo "=== constraints"
+	$(MAKE) handoff-sdc-check
 
 	@echo "=== manifest"
 	cd $(HANDOFF) && { printf '%-24s %10s  %s\n' file bytes sha256; for file in $(HANDOFF_FILES); do \
@@ -88,6 +127,21 @@ handoff: views
 	  printf '%-24s %10s  %s\n' $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1); \
 	done; } > MANIFEST
 	cat $(HANDOFF)/MANIFEST
+
+# Each delivered file against the project's on the same netlist and
+# parasitics, setup and hold at its corner
+handoff-sdc-check:
+	for level in $(HANDOFF_LEVELS); do \
+	  for file in $$level.v $(foreach pair,$(HANDOFF_CORNERS),$${level}_$(call corner_of,$(pair)).sdc $${level}_shift_$(call corner_of,$(pair)).sdc); do \
+	    test -f $(HANDOFF)/$$file || { echo "FAIL no $(HANDOFF)/$$file; run make handoff first"; exit 1; }; \
+	  done; \
+	done
+	mkdir -p $(HANDOFF_WORK)/sdc_check
+	status=0; \
+	$(foreach level,$(HANDOFF_LEVELS),echo "=== $(level)"; python3 scripts/handoff_sdc.py check --level $(level) $(call handoff_sdc_views,$(level)) \
+	  --mode func $(HANDOFF)/$(level)_%.sdc constraints/$(level).sdc --mode shift $(HANDOFF)/$(level)_shift_%.sdc constraints/$(level)_shift.sdc \
+	  --work $(HANDOFF_WORK)/sdc_check --report $(HANDOFF_WORK)/$(level)_sdc_check.txt --jobs $(THREADS) || status=1;) \
+	exit $$status
 
 # ============================================================================
 # Committed copies
@@ -116,3 +170,27 @@ handoff-chains-fails:
 	grep -q '^FAIL 1 of 4 scan flops on no chain' $(BUILD)/scan_chains_broken.txt
 	! grep '^FAIL chain 0' $(BUILD)/scan_chains_broken.txt
 	test ! -e $(BUILD)/scan_chains_broken.table
+
+# The case's own constraints, written and checked, must pass. A hand-off
+# file that sources a script, and one that names a pin the netlist lacks,
+# must fail.
+HANDOFF_SDC_FAILS := $(BUILD)/handoff_sdc_fails
+HANDOFF_SDC_CASE  := --top handoff_sdc_tiny --netlist tests/cases/handoff_sdc_tiny.v \
+                     $(foreach corner,slow typ fast,--spef $(corner)=tests/cases/handoff_sdc_tiny.spef)
+
+# $(call handoff_sdc_case,HANDOFF_SDC,OUTPUT)
+define handoff_sdc_case
+python3 scripts/handoff_sdc.py check --level case $(HANDOFF_SDC_CASE) --mode func $(1) tests/cases/handoff_sdc_tiny.sdc \
+  --work $(HANDOFF_SDC_FAILS) --jobs $(THREADS) > $(2)
+endef
+
+handoff-sdc-fails:
+	rm -rf $(HANDOFF_SDC_FAILS) && mkdir -p $(HANDOFF_SDC_FAILS)
+	python3 scripts/handoff_sdc.py write $(HANDOFF_SDC_CASE) --sdc tests/cases/handoff_sdc_tiny.sdc $(HANDOFF_SDC_FAILS)/handoff_sdc_tiny_%.sdc \
+	  --log-prefix $(HANDOFF_SDC_FAILS)/ --jobs 1
+	$(call handoff_sdc_case,$(HANDOFF_SDC_FAILS)/handoff_sdc_tiny_%.sdc,$(HANDOFF_SDC_FAILS)/written.txt) || { cat $(HANDOFF_SDC_FAILS)/written.txt; exit 1; }
+	tail -1 $(HANDOFF_SDC_FAILS)/written.txt
+	status=0; $(call handoff_sdc_case,tests/cases/handoff_sdc_source.sdc,$(HANDOFF_SDC_FAILS)/source.txt) || status=$$?; test $$status -eq 1
+	grep '^FAIL case func: handoff_sdc_source.sdc:5 sources a file' $(HANDOFF_SDC_FAILS)/source.txt
+	status=0; $(call handoff_sdc_case,tests/cases/handoff_sdc_missing_pin.sdc,$(HANDOFF_SDC_FAILS)/missing_pin.txt) || status=$$?; test $$status -eq 1
+	grep "^FAIL case func handoff_slow: .*pin 'second_stage/CLK' not found" $(HANDOFF_SDC_FAILS)/missing_pin.txt

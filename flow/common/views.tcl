@@ -54,7 +54,8 @@ proc restore_cut_resistances {ohms} {
 # and coupling capacitance and net total under the standard unit line, as
 # delivered. The writer leaves the brackets bare in a name such as
 # scan_in[0]_scan, where they are no bus index, and a timer then finds no
-# such net, so they are escaped.
+# such net, so they are escaped. The date line is emptied, so that two
+# extractions of one layout give the same file.
 set rc_scales {max 1.12 nom 1 min 0.88}
 
 proc write_scaled_spef {raw output scale {where unit}} {
@@ -65,7 +66,9 @@ proc write_scaled_spef {raw output scale {where unit}} {
   set section ""
   set scaled  0
   while {[gets $input line] >= 0} {
-    if {$line eq "*C_UNIT 1 PF"} {
+    if {[string match {\*DATE *} $line]} {
+      set line {*DATE ""}
+    } elseif {$line eq "*C_UNIT 1 PF"} {
       if {$where eq "unit"} {
         set line "*C_UNIT $scale PF"
       }
