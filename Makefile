@@ -299,7 +299,8 @@ own-checks:
 	$(MAKE) size-units BLOCK=sap_sector
 	$(MAKE) size-units BLOCK=sap_top
 	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
-	$(MAKE) handoff handoff-chains-fails
+	$(MAKE) handoff handoff-chains-fails handoff-sdc-fails
+	$(MAKE) handoff-repeat handoff-compare handoff-compare-fails
 
 # Continuous integration: function, partition flow to placement, constraints
 ci:
@@ -315,3 +316,4 @@ include mk/handoff.mk
 include mk/figures.mk
 include flow/sap_top/rules.mk
 include mk/enables.mk
+include mk/repeat.mk

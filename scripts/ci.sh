@@ -130,6 +130,11 @@ check memory_enables      make memory-enables-fails THREADS="$THREADS"
 check withdrawn_gds_bad   make withdrawn-gds-fails
 check scan_chains_bad     make handoff-chains-fails
 
+# Hand-off constraints that source a script or name a missing pin, and a
+# manifest whose layout changed
+check handoff_sdc_bad     make handoff-sdc-fails THREADS="$THREADS"
+check manifest_bad        make handoff-compare-fails
+
 wait
 collect function_sap_top
 collect function_sap_sector
