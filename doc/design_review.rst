@@ -242,3 +242,62 @@ where its figures stand. Runs are numbered as in the run records.
      - Both levels at 2,000 pixels with macros, partitions, channels,
        corridor and keep-out labelled.
      - ``make pictures``
+
+Hand-off findings
+=================
+
+A reading of release 1.0 as the chip team receives it found the cases
+below. Run 17 is the release run of 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - ID
+     - Case
+     - Answer
+     - Run or check
+   * - E1
+     - The delivered SDC files sourced the sign-off's helper script from its
+       installation, which a chip team's timer can't read.
+     - Each mode is delivered at each corner in standard commands, with the
+       reference pin that the script picks on the final layout at that
+       corner. A check compares each with the project's file as the
+       sign-off reads it: equal to the picosecond.
+     - ``make handoff-sdc-check``, ``make handoff-sdc-fails`` in CI
+   * - E2
+     - The maximum and minimum RC parasitics differed from the nominal file
+       only in their unit line.
+     - Scaled capacitances under the standard unit line. The SPEF now comes
+       from the sign-off's extractor, since the router's gave the
+       partition's worst setup path 70 ps less slack than the sign-off.
+     - run 17, Cromerel-SAP Integration Notes
+   * - E3
+     - Two extractions of one layout were said to differ in about a hundred
+       values, so the manifest could not confirm a rebuild.
+     - Repeated extractions of one layout gave the same bytes, by the
+       router at 1, 4, 9 and 12 threads and by OpenROAD at 4, 8 and 9, and
+       two separate builds of the partition gave byte-equal databases. The
+       difference could not be made again, and its two extractions were not
+       recorded. OpenROAD's date line is emptied, and a second hand-off from
+       the same databases is compared file by file.
+     - ``make handoff-repeat`` in run 17
+   * - E4
+     - The README set the 53% starting utilization beside a different
+       measure.
+     - Starting utilization (cells and macros over the core, at the
+       floorplan) and free-core utilization are both reported, each named.
+     - ``make figures``
+   * - E5
+     - make warned of overriding recipes for three of the top's targets.
+     - Each target is defined once, with the top's script and stream blocks
+       as variables.
+     - ``make -n signoff``
+   * - E6
+     - The bench did not state when a memory may be enabled, so three
+       surviving mutants that enable memories in every ping would pass as
+       real defects.
+     - The specification gives every SRAM's enable cycles, and a checker at
+       each of the 18 memories holds every bench run to them. The three
+       mutants fail it.
+     - ``make memory-enables-fails`` in CI

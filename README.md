@@ -59,7 +59,34 @@ below come from that run. Release 1.0 is described below.
 |---|---|
 | placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
-| constraint files | the SDC files read the sign-off's helper script for the port delays' reference; the integration notes give the insertion delays for a flow without it |
+| flow's extraction | the partition's timing views for the top and the flat timing take the router's extraction, which gives the partition's worst setup path 1.291 ns where the sign-off's gives 1.361 ns; they steer the top's layout, which this release keeps, so they are left as they are (the hand-off's SPEF and views come from the sign-off's extractor) |
+
+## Release 1.0.1
+
+Release 1.0.1 corrects the hand-off views and changes no RTL and no layout:
+the GDS, LEF and netlists of both levels keep the bytes of release 1.0.
+
+- The constraints are delivered in standard SDC commands that load no
+  script, one file for each mode and corner, with the reference pin that
+  the sign-off's helper picks on the final layout at that corner written
+  out. `make handoff-sdc-check` reads each in a timer with only the hand-off
+  files and compares its worst setup and hold slacks and endpoints with the
+  project's files read as the sign-off reads them (within 1 ps, with a
+  failing case in CI).
+- The SPEF files come from the sign-off's extractor (OpenROAD, from the
+  final DEF) and carry the maximum and minimum RC capacitances scaled by
+  1.12 and 0.88 under the standard unit line. A second hand-off from the
+  same databases gives every file the same bytes (`make handoff-repeat`).
+- The specification gives the cycles in which every SRAM may be enabled,
+  and a checker at each of the 18 memories holds every bench run to them
+  (`make memory-enables`); the three surviving mutants that changed only
+  enables now fail it.
+- `make figures` reports the starting utilization as the requirements
+  define it beside the free-core measure, and no make target is defined
+  twice.
+
+The release run of 1.0.1 is recorded below once it has finished. Still open
+are the items of the table above.
 
 ## Release 1.0
 
@@ -75,7 +102,8 @@ the table above. At the release bars the kit's extra DRC rules are left out
 of the partition's run (over 10,000 cells); they passed on the same GDS in
 run 15. Open at the release are the items of the table above: the placed
 cell count against the plan, the density rules left to the chip with the
-metal fill, and the constraint files' use of the sign-off's helper script.
+metal fill, and the constraint files' use of the sign-off's helper script,
+which release 1.0.1 corrects.
 
 ## Building and testing
 
@@ -104,11 +132,16 @@ running beside it).
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
 rebuilds every level from the checkout, runs the sign-off of each and then
 `make own-checks` (flat timing, scan shift, four-state run, strict antenna
-check, withdrawn shape in the GDS, series read latency and stage slack, cells
-by unit, figures, sign-off excerpts and the hand-off views, each with its
+check, withdrawn shape in the GDS, series read latency and stage slack,
+memory enables, cells by unit, figures, sign-off excerpts, and the hand-off
+views with their constraint check, repeat and comparison, each with its
 failing case). `make signoff RELEASE=1` runs the sign-off at the release bars.
-`make handoff` writes the hand-off views under build/handoff/, and
-`make handoff-record` copies its manifest and chain tables into doc/handoff/.
+`make handoff` writes the hand-off views under build/handoff/ and checks
+their constraints against the project's (`make handoff-sdc-check`),
+`make handoff-repeat` builds them a second time from the same databases and
+compares every file, `make handoff-compare` holds their GDS, LEF and
+netlists to the committed manifest, and `make handoff-record` copies the
+manifest and chain tables into doc/handoff/.
 `make pictures` writes the layout pictures in doc/figures/, also at 2,000
 pixels with the macros labelled. Both levels' GDS are written without time
 stamps, so a rebuild from the same database gives the same file.
