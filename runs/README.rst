@@ -26,6 +26,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 14  sap_top, final flow scripts      sign-off    +1.504   0      +0.096 -        0     153,241      r14_top_signoff.rst
 15  both levels, one make signoff    sign-off    +1.361   0      +0.094 -        0     669,915      r15_closure_signoff.rst
 16  both levels, release 1.0         sign-off    +1.361   0      +0.094 -        0     669,915      r16_release_signoff.rst
+17  both levels, release 1.0.1       sign-off    +1.361   0      +0.094 -        0     669,915      r17_release_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
@@ -33,5 +34,5 @@ fan-out. Run 10 has no DRC count, since its deck had not finished, and no
 slack, since the figures first given for it were misread (see its record).
 Overflow marked small is a few global-route tiles at one or two
 tracks over capacity, which detailed routing cleared.
-Runs 15 and 16 give the partition's figures in their rows; the top's in the
-same runs are setup +1.456 ns, hold +0.083 ns and 153,217 um2.
+Runs 15, 16 and 17 give the partition's figures in their rows; the top's in
+the same runs are setup +1.456 ns, hold +0.083 ns and 153,217 um2.

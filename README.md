@@ -37,7 +37,7 @@ below come from that run. Release 1.0 is described below.
 | partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
 | top's own cells | 3,845 estimate, 20,000 ceiling | 3,845 synthesized | run 15 |
 | placed cells, all levels | about 86,000 planned | 163,286 logic cells (4 x 38,845 + 7,906) | run 15, make figures |
-| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | make figures |
+| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | run 17, make figures |
 | free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 39.4% at the floorplan and 40.8% after placement, top 2.4% and 2.7% | run 15, make figures |
 | partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
 | top outline, 2:1 | 14,700,000 to 14,880,000 um2 | 5,443.20 x 2,721.60 um, 14,814,213 um2 | run 15 |
@@ -85,7 +85,15 @@ the GDS, LEF and netlists of both levels keep the bytes of release 1.0.
   define it beside the free-core measure, and no make target is defined
   twice.
 
-The release run of 1.0.1 is recorded below once it has finished. Still open
+Release 1.0.1 is commit `e004823`. A fresh clone of it with an empty build
+folder ran `make signoff RELEASE=1` (run 17): `sap_sector` and `sap_top`
+each ended SIGNOFF PASS at the release bars, with the die-area limits and
+the record check and nothing pending, and every own check passed, in
+254 minutes (the top's DRC alone took 171 minutes on this run's machine,
+against 74 in run 16). The GDS, LEF and netlists of both levels have release 1.0's
+SHA-256. The Liberty, SPEF and SDC files differ from release 1.0's, as run 17
+lists, and a second hand-off from the same databases gave all 32 files the
+same bytes. The sign-off's figures are those of the table above. Still open
 are the items of the table above.
 
 ## Release 1.0
@@ -121,12 +129,12 @@ It runs the model's self-check, `signoff run --only lock,design,bench,coverage,m
 at both levels beside the flow checks, the partition's flow through placement
 with the floorplan check and the equivalence proof, the top's placement, the
 withdrawn-shape count, the scan shift and four-state simulations, the series
-read latency over every bench run, and the failing cases of the strict
-antenna check, the read latency and read stages, the GDS count and the chain
-tracing, and `signoff run --early` on both levels, and ends with a count of
-passed and failed checks. On a clean clone of commit `1a7d399` with an empty
-HOME it passed 20 of 20 in 673 s on an idle machine (942 s with a sign-off
-running beside it).
+read latency and the memory enables over every bench run, and the failing
+cases of the strict antenna check, the read latency and read stages, the
+memory enables, the GDS count, the chain tracing, the hand-off constraints
+and the manifest comparison, and `signoff run --early` on both levels, and
+ends with a count of passed and failed checks. On a clean clone of commit
+`5f0e126` with an empty HOME it passed 23 of 23 in 925 s.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
