@@ -78,7 +78,7 @@ $(ENABLES_CASE_TARGETS): memory-enables-case-%: views
 	! diff -rq rtl $(ENABLES_FAILS_WORK)/$*/project/rtl > /dev/null
 	$(call latency_list,$(ENABLES_FAILS_WORK)/$*/board.f,$(abspath $(ENABLES_FAILS_WORK))/$*/project,)
 	$(call latency_list,$(ENABLES_FAILS_WORK)/$*/check.f,$(abspath $(ENABLES_FAILS_WORK))/$*/project,$(abspath $(ENABLES_FAILS_WORK))/$*/project/$(ENABLES_CHECK))
-	words=$$($(latency_runs) | head -1); \
+	words=$$($(latency_first_run)); \
 	status=0; $(call sim_cmd,$(ENABLES_FAILS_WORK)/$*/board.f $$words,sap_top_tb,$(SIM_SEED),$(ENABLES_FAILS_WORK)/$*/board.log) || status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(ENABLES_FAILS_WORK)/$*/board.log \
 	  || { echo "FAIL $*: the scoreboard alone should pass it"; tail -5 $(ENABLES_FAILS_WORK)/$*/board.log; exit 1; }; \

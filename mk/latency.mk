@@ -28,6 +28,11 @@ latency_sources = python3 -c 'import json, sys; design = json.load(open(sys.argv
 latency_runs = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   print("\n".join(run + " +period_ns=%s" % design["clocks"][0]["period_ns"] for run in design["bench"]["plusargs"]))' $(LATENCY_BENCH)
 
+# The first of those runs alone. A pipe into head could end before the
+# writer had written, and under pipefail its broken pipe failed the recipe.
+latency_first_run = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(design["bench"]["plusargs"][0] + " +period_ns=%s" % design["clocks"][0]["period_ns"])' $(LATENCY_BENCH)
+
 # The memories take the kit's functional model, the clock gates its cell model
 # $(call latency_list,FILE,ROOT,EXTRA)
 define latency_list
@@ -78,7 +83,7 @@ series-latency-fails: series-latency
 	! cmp -s rtl/sap_series_store.sv $(LATENCY_FAILS_WORK)/project/rtl/sap_series_store.sv
 	$(call latency_list,$(LATENCY_FAILS_WORK)/board.f,$(LATENCY_COPY),)
 	$(call latency_list,$(LATENCY_FAILS_WORK)/check.f,$(LATENCY_COPY),$(LATENCY_COPY)/$(LATENCY_CHECK))
-	words=$$($(latency_runs) | head -1); \
+	words=$$($(latency_first_run)); \
 	status=0; $(call sim_cmd,$(LATENCY_FAILS_WORK)/board.f $$words,sap_top_tb,$(SIM_SEED),$(LATENCY_FAILS_WORK)/board.log) || status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(LATENCY_FAILS_WORK)/board.log \
 	  || { echo "FAIL the scoreboard alone should pass the five-cycle variant"; tail -5 $(LATENCY_FAILS_WORK)/board.log; exit 1; }; \
