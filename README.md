@@ -134,7 +134,12 @@ cases of the strict antenna check, the read latency and read stages, the
 memory enables, the GDS count, the chain tracing, the hand-off constraints
 and the manifest comparison, and `signoff run --early` on both levels, and
 ends with a count of passed and failed checks. On a clean clone of commit
-`5f0e126` with an empty HOME it passed 23 of 23 in 925 s.
+`66bc12e` with an empty HOME and unbuffered Python output it passed 23 of 23
+in 1,077 s. That commit mends the series-latency and memory-enable failing
+cases, which took the bench's first run through a pipe into `head`: with
+unbuffered output the writer could meet a closed pipe, and pipefail then
+failed the check before any simulation ran. It changes no design file, view
+or sign-off input, so release 1.0.1 and run 17 stand as recorded.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
 its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
