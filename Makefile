@@ -317,3 +317,4 @@ include mk/figures.mk
 include flow/sap_top/rules.mk
 include mk/enables.mk
 include mk/repeat.mk
+include mk/eco.mk

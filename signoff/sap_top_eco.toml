@@ -1,0 +1,136 @@
+# ============================================================================
+# sap_top_eco.toml : sign-off configuration of the top after its ECO
+# ============================================================================
+
+include = "signoff/sap_top_eco.limits.toml"
+design  = "designs/sap_top_eco.json"
+
+[files]
+synth = "build/sap_top_eco/1_synth.v"
+def   = "build/sap_top_eco/6_final.def"
+gds   = "build/sap_top_eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Macros and the hardened partition
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "sap_sector"
+lef  = "build/sap_sector/views/sap_sector.lef"
+gds  = "build/sap_sector/6_final.gds"
+lib  = { slow = "build/sap_sector/views/sap_sector_slow.lib", typical = "build/sap_sector/views/sap_sector_typ.lib", fast = "build/sap_sector/views/sap_sector_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/sap_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sap_top_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the top's own chains are stitched by placement after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+# Each partition releases the core reset through its own two-flop
+# synchronizer, which the partition's own sign-off checks as a reset scheme
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["u_sector0.core_rst_n", "u_sector1.core_rst_n", "u_sector2.core_rst_n", "u_sector3.core_rst_n"]
+modes  = ["func"]
+reason = "the partitions synchronize core_rst_n inside, checked by their own sign-off"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous assertion, released by two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_frontend.request", "u_top_config.acknowledge"]
+reason = "four-phase request and acknowledge between reg_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_frontend.access_write", "u_reg_frontend.access_addr", "u_reg_frontend.access_wdata", "u_top_config.response_data"]
+reason = "held stable while the synchronized request or acknowledge is up"
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the locked limits
+# ----------------------------------------------------------------------------
+
+# Scan ports carry no data in func; they keep the partitions' budget for
+# ports beside top registers
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Scan shift: a quarter of the period outside the partitions, less the top's
+# buffered wires
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["shift"]
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# Functional ports in shift, held by the tester: the functional budgets
+[[timing.port]]
+name      = ["sec0_*", "sec1_*", "sec2_*", "sec3_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name     = ["txs_*"]
+modes    = ["shift"]
+input_ns = [0.0, 5.2]
+
+[[timing.port]]
+name      = ["snd_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.3]
+output_ns = [0.0, 5.3]
+
+[[timing.port]]
+name      = ["reg_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
+# In shift the synchronizers are bypassed by test_mode, so the resets come
+# straight from their ports under the tester's control
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode takes each reset from its port, held by the tester during shift"
