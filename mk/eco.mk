@@ -8,7 +8,7 @@ ECO_SOURCES := $(ECO_RESULTS)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_TREES   := rtl tb model tests/cases
 
-.PHONY: eco-top eco-sources eco-synth eco-base-check
+.PHONY: eco-top eco-sources eco-synth eco-base-check eco-picture
 
 # ============================================================================
 # Patched sources
@@ -142,3 +142,21 @@ eco-top:
 	$(MAKE) eco-base-check
 	$(MAKE) eco-synth
 	$(MAKE) $(ECO_RESULTS)/6_final.gds
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# The top after the ECO, whole and around the ECO's cells, which are marked:
+# the new cone gates, the new registers and the fanout buffers
+eco-picture: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(FIGURES)
+	sed -n '/^COMPONENTS/,/^END COMPONENTS/s/^    - \(eco_[^ ]*\|u_handover[^ ]*_fit\$$_DFF_P_\) .*/\1/p' $(ECO_RESULTS)/6_final.def > $(ECO_RESULTS)/reports/eco_cells.txt
+	test -s $(ECO_RESULTS)/reports/eco_cells.txt
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(MEMORY_LEFS) $(BUILD)/sap_sector/views/sap_sector.lef' \
+	PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_CELLS="$$(cat $(ECO_RESULTS)/reports/eco_cells.txt)" \
+	PICTURE_WIDTH=800 PICTURE_PNG=$(FIGURES)/sap_top_eco.png PICTURE_REGION_PNG=$(FIGURES)/sap_top_eco_region.png \
+	openroad -gui -no_splash -no_init -exit -threads $(THREADS) scripts/eco_picture.tcl < /dev/null \
+	  > $(ECO_RESULTS)/logs/eco_picture.log 2>&1 || { tail -20 $(ECO_RESULTS)/logs/eco_picture.log; exit 1; }
+	grep 'cells marked' $(ECO_RESULTS)/logs/eco_picture.log
+	test -s $(FIGURES)/sap_top_eco.png -a -s $(FIGURES)/sap_top_eco_region.png

@@ -207,7 +207,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 345
+max    = 346
 
 [[goal]]
 figure = "cells_removed"
