@@ -109,7 +109,8 @@ detected    53      the beam's gate opened in this ping
 truncated   52      the gate was still open at the window end or at the next ping
 fit_ok      51      the crossing fit succeeded; crossing and quality are valid
                     (a good fit may report quality 0, and crossing 65535 is valid)
-handover    50      the overlapping beam of the neighbouring sector had better quality
+handover    50      the sounding ranks below the overlapping beam of the neighbouring
+                    sector, or equal to it as beam 0, by fit_ok first and quality second
 sector      49:48   sector, 0 to 3
 crossing    47:32   zero-phase crossing time T, snapshots from ping start, 8 fraction bits
 quality     31:16   fit quality, 0 when fit_ok is 0
@@ -117,6 +118,27 @@ t0          15:8    snapshot index at which the gate opened, 0 without detection
 reserved    7:5     0
 len         4:0     gate length in samples, 0 to 24, 0 without detection
 =========== ======= ================================================================
+
+Beam 63 of sector s overlaps beam 0 of sector s+1, for s = 0 to 2. The
+handover flag is set in exactly one sounding of each such pair and in no other
+sounding. A sounding with ``fit_ok`` ranks above one without, whatever the
+qualities, and between two with ``fit_ok`` the higher quality ranks higher.
+The sounding of lower rank is flagged, and on equal rank beam 0 of sector s+1.
+The flagged sounding of each pair is given in the following table.
+
+=== ============================== ============================== ========================
+Row Beam 63 of sector s            Beam 0 of sector s+1           Flagged sounding
+=== ============================== ============================== ========================
+1   fit failed or no detection     fit succeeded, any quality     beam 63 of sector s
+2   fit succeeded, any quality     fit failed or no detection     beam 0 of sector s+1
+3   fit failed or no detection     fit failed or no detection     beam 0 of sector s+1
+4   fit succeeded                  fit succeeded, unequal quality the one of lower quality
+5   fit succeeded                  fit succeeded, equal quality   beam 0 of sector s+1
+=== ============================== ============================== ========================
+
+Release 1.0.1 compared quality alone, and so flagged beam 0 of sector s+1
+where beam 63 had no good fit and beam 0 a good fit of quality 0. In every
+other case both rules flag the same sounding.
 
 Register map
 ============

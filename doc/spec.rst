@@ -494,7 +494,7 @@ register file and distribution   sap_top_config          top registers, routing 
 strobe pipeline                  sap_strobe_pipe         edge detection, ping numbering, 4-cycle delay
 sounding collection              sap_sounding_collect    arbitration of four sounding ports
 sounding stores                  sap_sounding_store      assembly by ping, sector and beam
-handover                         sap_handover            edge-beam comparison by fit quality
+handover                         sap_handover            edge-beam comparison by fit and quality
 formatter                        sap_stream_formatter    AXI4-Stream output with skid buffer
 ================================ ======================= ==============================================
 
@@ -524,9 +524,30 @@ Handover
 --------
 
 Beam 63 of sector s overlaps beam 0 of sector s+1, for s = 0 to 2. Once all
-256 soundings of a ping are stored, each of the three pairs is compared by
-fit quality and the sounding with the lower quality gets the handover flag. On
-equal quality the flag goes to beam 0 of sector s+1.
+256 soundings of a ping are stored, the two soundings of each of the three
+pairs are ranked by ``fit_ok`` first and by quality second, and the sounding of
+lower rank gets the handover flag. A failed fit or a beam without detection
+therefore ranks below every successful fit, including one of quality 0, which
+a good fit reports when R is at least 2048 L. On equal rank the flag goes to
+beam 0 of sector s+1. The flag of each pair is given in the following table.
+
+=== ============================== ============================== ========================
+Row Beam 63 of sector s            Beam 0 of sector s+1           Flagged sounding
+=== ============================== ============================== ========================
+1   fit failed or no detection     fit succeeded, any quality     beam 63 of sector s
+2   fit succeeded, any quality     fit failed or no detection     beam 0 of sector s+1
+3   fit failed or no detection     fit failed or no detection     beam 0 of sector s+1
+4   fit succeeded                  fit succeeded, unequal quality the one of lower quality
+5   fit succeeded                  fit succeeded, equal quality   beam 0 of sector s+1
+=== ============================== ============================== ========================
+
+Release 1.0.1 compared quality alone. Because a failed fit and a beam without
+detection report quality 0, it flagged beam 0 of sector s+1 where beam 63 had
+no good fit and beam 0 a good fit of quality 0, and so kept the empty sounding.
+Every other pair is flagged alike under both rules. The rule is changed by a
+functional ECO of the top (``eco/rtl.patch``), in which ``sap_handover`` also
+captures ``fit_ok`` of both edge soundings. Ports, registers, the sounding
+word and the stream's timing are those of release 1.0.1.
 
 Stream
 ------
@@ -789,11 +810,15 @@ Run                             What it shows
 =============================== ==========================================================
 test=workload                   sustained data on all sectors, FIGURE snapshot_cycles
 test=vectors                    the stream equals the reference model's vectors
-test=strobe_align               strobes 0, 1, 2 and 5 cycles ahead of element 0
+test=strobe_align               strobes 0, 1, 2 and 5 cycles ahead of element 0, a good
+                                fit of quality 0 beside a failed or empty edge beam at
+                                every pair on both stores, handover rows 2, 4 and 5
 test=ping_edges                 echoes across the window end, early and doubled strobes,
-                                a 258-snapshot ping with WINDOW 0, tlast through the skid
+                                a 258-snapshot ping with WINDOW 0, tlast through the skid,
+                                handover between good fits and beside a failed right beam
 test=backpressure               snd_tready low for 1.5 pings, 16 empty pings in a row
-test=reg_reset                  reg_rst_n alone in each cycle of a write and a read
+test=reg_reset                  reg_rst_n alone in each cycle of a write and a read,
+                                handover beside a failed or empty left beam
 test=core_reset                 core_rst_n alone in mid-ping and mid-access
 test=regmap                     register map, stale detector words, STALLS
 test=full_gates                 64 gates of 24 samples closing in one snapshot
@@ -801,6 +826,15 @@ test=late_strobe                strobe during the previous ping's last snapshot,
                                 against configuration accesses
 test=reset_random (two seeds)   both resets at their minimum lengths from random starts
 =============================== ==========================================================
+
+Every run compares the handover flags of each streamed ping with the rule of
+section Handover and names the pair, store and row of the rule that fails. The
+runs above set each row of that table at every pair on both stores, and a
+scene check fails a run whose soundings miss the case that it was built for.
+``make handover-case`` runs test=strobe_align on the patched RTL, and
+``make handover-case-fails`` passes only if the same run on release 1.0.1's
+RTL fails at every pair on both stores, each time with the message of the
+first row for a failed or empty beam 63 beside a good fit of quality 0.
 
 The project's own checks add a scan shift through every chain of both
 levels, a four-state simulation after reset, the enables of every SRAM in
