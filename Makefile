@@ -50,6 +50,12 @@ CLOCKS    ?= $(call design,[clock["port"] for clock in json.load(open(sys.argv[1
 SDC_FUNC  := constraints/$(BLOCK).sdc
 SDC_SHIFT := constraints/$(BLOCK)_shift.sdc
 
+# The top that the own checks and the hand-off read: its final views, its
+# sign-off's name and the design file of its RTL and bench
+DELIVERED_TOP     := $(BUILD)/sap_top_eco
+DELIVERED_SIGNOFF := sap_top_eco
+DELIVERED_DESIGN  := designs/sap_top_eco.json
+
 # Scan ports, held off or left out when the layout is proved against the RTL
 SCAN_ENABLE := scan_en
 TEST_MODE   := test_mode
@@ -73,7 +79,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff own-checks clean \
+.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff signoff-base own-checks clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -277,15 +283,21 @@ check-floorplan-fails: views
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
 
 # Every level from the checkout to GDS, its sign-off and the own checks,
-# one whole sign-off at a time
+# one whole sign-off at a time. The top is release 1.0.1's, rebuilt and held
+# to that release's manifest, with the ECO of release 1.1 on it.
 signoff:
 	$(MAKE) final BLOCK=sap_sector
 	$(MAKE) check-bank-branch check-bank-branch-fails sram-hold
 	signoff run signoff/sap_sector.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) abstract
+	$(MAKE) eco-top
+	signoff run signoff/sap_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
+
+# The released top's own sign-off, as release 1.0.1 was signed off
+signoff-base:
 	$(MAKE) final BLOCK=sap_top
 	signoff run signoff/sap_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
 
 # The release bars, with RELEASE=1
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -297,7 +309,7 @@ own-checks:
 	$(MAKE) series-latency series-latency-fails series-stages series-stages-fails
 	$(MAKE) memory-enables memory-enables-fails
 	$(MAKE) size-units BLOCK=sap_sector
-	$(MAKE) size-units BLOCK=sap_top
+	$(MAKE) size-units BLOCK=sap_top DESIGN=$(DELIVERED_DESIGN) RESULTS=$(DELIVERED_TOP)
 	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
 	$(MAKE) handoff handoff-chains-fails handoff-sdc-fails
 	$(MAKE) handoff-repeat handoff-compare handoff-compare-fails
@@ -318,3 +330,4 @@ include flow/sap_top/rules.mk
 include mk/enables.mk
 include mk/repeat.mk
 include mk/eco.mk
+include mk/handover.mk

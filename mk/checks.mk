@@ -16,8 +16,9 @@ SCAN_WORK       := $(BUILD)/scan_shift
 SCAN_FAILS_WORK := $(BUILD)/scan_shift_fails
 SECTOR_NETLIST  := $(BUILD)/sap_sector/6_final.v
 
-# The top's final netlist once it is routed, its placed one until then
-TOP_NETLIST ?= $(firstword $(wildcard $(BUILD)/sap_top/6_final.v) $(BUILD)/sap_top/3_place.v)
+# The delivered top's final netlist once it is routed, its placed one until
+# then
+TOP_NETLIST ?= $(firstword $(wildcard $(DELIVERED_TOP)/6_final.v) $(DELIVERED_TOP)/3_place.v)
 
 # Flip-flop outputs get 100 ps in a run-time copy of the kit's models. A flop
 # behind a deeper clock branch then can't take its neighbour's new value in
@@ -82,7 +83,15 @@ scan-shift-fails: views
 
 FOURSTATE_WORK       := $(BUILD)/fourstate
 FOURSTATE_FAILS_WORK := $(BUILD)/fourstate_fails
-TOP_RTL               = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/sap_top.json)
+TOP_RTL               = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DELIVERED_DESIGN))
+FOURSTATE_CASE_FILE  := sap_stream_formatter.sv
+
+# The delivered design may name copies that are not written yet
+# $(call design_files_check,FILES)
+define design_files_check
+@test -n "$(strip $(1))" || { echo "FAIL $(DELIVERED_DESIGN) names no RTL"; exit 1; }
+@for file in $(1); do test -f $$file || { echo "FAIL $$file of $(DELIVERED_DESIGN) is missing"; exit 1; }; done
+endef
 
 # The clock gates take the kit's cell model and the memories its functional one
 # $(call fourstate_list,FOLDER,RTL)
@@ -100,7 +109,7 @@ status=0; $(call sim_cmd,$(1)/files.f,fourstate_tb,$(SIM_SEED),$(1)/run.log) || 
 endef
 
 fourstate: views
-	test -n "$(TOP_RTL)" || { echo "FAIL designs/sap_top.json names no RTL"; exit 1; }
+	$(call design_files_check,$(TOP_RTL))
 	rm -rf $(FOURSTATE_WORK)
 	$(call fourstate_list,$(FOURSTATE_WORK),$(TOP_RTL))
 	$(call fourstate_run,$(FOURSTATE_WORK))
@@ -109,12 +118,12 @@ fourstate: views
 # The stream's valid register loses its reset in a copy of the RTL, so the
 # first check after the reset must find snd_tvalid unknown
 fourstate-fails: views
-	test -n "$(TOP_RTL)" || { echo "FAIL designs/sap_top.json names no RTL"; exit 1; }
+	$(call design_files_check,$(TOP_RTL))
 	rm -rf $(FOURSTATE_FAILS_WORK) && mkdir -p $(FOURSTATE_FAILS_WORK)/rtl
 	cp $(TOP_RTL) $(FOURSTATE_FAILS_WORK)/rtl/
-	sed -i "/snd_tvalid <= 1'b0;/d" $(FOURSTATE_FAILS_WORK)/rtl/sap_stream_formatter.sv
-	! cmp -s rtl/sap_stream_formatter.sv $(FOURSTATE_FAILS_WORK)/rtl/sap_stream_formatter.sv
-	$(call fourstate_list,$(FOURSTATE_FAILS_WORK),$(addprefix $(FOURSTATE_FAILS_WORK)/,$(TOP_RTL)))
+	sed -i "/snd_tvalid <= 1'b0;/d" $(FOURSTATE_FAILS_WORK)/rtl/$(FOURSTATE_CASE_FILE)
+	! cmp -s $(filter %$(FOURSTATE_CASE_FILE),$(TOP_RTL)) $(FOURSTATE_FAILS_WORK)/rtl/$(FOURSTATE_CASE_FILE)
+	$(call fourstate_list,$(FOURSTATE_FAILS_WORK),$(addprefix $(FOURSTATE_FAILS_WORK)/rtl/,$(notdir $(TOP_RTL))))
 	status=0; ( $(call fourstate_run,$(FOURSTATE_FAILS_WORK)) ) || status=$$?; test $$status -ne 0
 	grep -q 'FAIL unknown control output.*snd_tvalid x' $(FOURSTATE_FAILS_WORK)/run.log
 
@@ -125,9 +134,10 @@ fourstate-fails: views
 # The partitions reach the top as abstracts without antenna values, so the
 # router's antenna repair can't see a gate inside one that a top wire charges.
 # The strict copy of the kit's deck judges the merged GDS instead; it takes
-# about a quarter of an hour on the top.
-antenna-strict: $(BUILD)/sap_top/6_final.gds
-	scripts/antenna_strict.sh $(BUILD)/sap_top/6_final.gds sap_top $(BUILD)/antenna_strict
+# about a quarter of an hour on the top. The GDS is read as it stands, since
+# a rule for it would start a layout run.
+antenna-strict:
+	scripts/antenna_strict.sh $(DELIVERED_TOP)/6_final.gds sap_top $(BUILD)/antenna_strict
 
 # A gate on a Metal1 plate whose diode joins only through Metal2: the kit's
 # own deck passes it, the strict copy must fail it

@@ -39,12 +39,13 @@ endef
 
 # Every run of the bench, and a read and a write at every memory over all runs
 memory-enables: views
+	$(call design_files_check,$(latency_files))
 	rm -rf $(ENABLES_WORK)
-	$(call latency_list,$(ENABLES_WORK)/files.f,$(CURDIR),$(CURDIR)/$(ENABLES_CHECK))
+	$(call latency_list,$(ENABLES_WORK)/files.f,$(CURDIR),$(CURDIR)/$(LATENCY_ROOT)$(ENABLES_CHECK))
 	status=0; number=0; \
 	while read -r words; do \
 	  number=$$((number + 1)); run=0; \
-	  $(call sim_cmd,$(ENABLES_WORK)/files.f $$words,sap_top_tb,$(SIM_SEED),$(ENABLES_WORK)/run$$number.log) || run=$$?; \
+	  $(call latency_sim,$(CURDIR),$(abspath $(ENABLES_WORK))/files.f $$words,$(abspath $(ENABLES_WORK))/run$$number.log) || run=$$?; \
 	  ( $(call enables_judge,$(ENABLES_WORK)/run$$number.log,$$run,$$words) ) || status=1; \
 	done < <($(latency_runs)); \
 	test $$number -gt 0 || { echo "FAIL $(LATENCY_BENCH) lists no bench run"; exit 1; }; \
@@ -71,19 +72,19 @@ sounding_stores_both_read.message    := A_MEN high in cycle [0-9]+, which schedu
 
 memory-enables-fails: memory-enables $(ENABLES_CASE_TARGETS)
 
+ENABLES_COPY = $(abspath $(ENABLES_FAILS_WORK))/$*
+
 $(ENABLES_CASE_TARGETS): memory-enables-case-%: views
-	rm -rf $(ENABLES_FAILS_WORK)/$* && mkdir -p $(ENABLES_FAILS_WORK)/$*/project
-	cp -r rtl tb designs $(ENABLES_FAILS_WORK)/$*/project/
-	patch -d $(ENABLES_FAILS_WORK)/$*/project -p1 --quiet < tests/cases/$*.patch
-	! diff -rq rtl $(ENABLES_FAILS_WORK)/$*/project/rtl > /dev/null
-	$(call latency_list,$(ENABLES_FAILS_WORK)/$*/board.f,$(abspath $(ENABLES_FAILS_WORK))/$*/project,)
-	$(call latency_list,$(ENABLES_FAILS_WORK)/$*/check.f,$(abspath $(ENABLES_FAILS_WORK))/$*/project,$(abspath $(ENABLES_FAILS_WORK))/$*/project/$(ENABLES_CHECK))
+	rm -rf $(ENABLES_COPY)
+	$(call latency_copy,$(ENABLES_COPY)/project,tests/cases/$*.patch)
+	$(call latency_list,$(ENABLES_COPY)/board.f,$(ENABLES_COPY)/project,)
+	$(call latency_list,$(ENABLES_COPY)/check.f,$(ENABLES_COPY)/project,$(ENABLES_COPY)/project/$(LATENCY_ROOT)$(ENABLES_CHECK))
 	words=$$($(latency_first_run)); \
-	status=0; $(call sim_cmd,$(ENABLES_FAILS_WORK)/$*/board.f $$words,sap_top_tb,$(SIM_SEED),$(ENABLES_FAILS_WORK)/$*/board.log) || status=$$?; \
+	status=0; $(call latency_sim,$(ENABLES_COPY)/project,$(ENABLES_COPY)/board.f $$words,$(ENABLES_COPY)/board.log) || status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(ENABLES_FAILS_WORK)/$*/board.log \
 	  || { echo "FAIL $*: the scoreboard alone should pass it"; tail -5 $(ENABLES_FAILS_WORK)/$*/board.log; exit 1; }; \
 	echo "PASS $*, scoreboard alone, $$words: BENCH PASS"; \
-	status=0; $(call sim_cmd,$(ENABLES_FAILS_WORK)/$*/check.f $$words,sap_top_tb,$(SIM_SEED),$(ENABLES_FAILS_WORK)/$*/check.log) || status=$$?; \
+	status=0; $(call latency_sim,$(ENABLES_COPY)/project,$(ENABLES_COPY)/check.f $$words,$(ENABLES_COPY)/check.log) || status=$$?; \
 	test $$status -ne 0 || { echo "FAIL $*: the enable check passed it"; exit 1; }; \
 	echo "PASS $*, enable check, $$words: fails with exit $$status"
 	grep -m 1 -E 'memory enables: [^ ]*\.($($*.memories)): $($*.message)' $(ENABLES_FAILS_WORK)/$*/check.log

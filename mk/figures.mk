@@ -15,15 +15,19 @@ EXCERPT_FAILS := $(BUILD)/signoff_excerpt_fails
 # Layout figures
 # ============================================================================
 
+# The stages before the final one are read from this folder. An ECO'd top
+# has none of its own and takes those of the top that it started from.
+FIGURES_EARLIER = $(RESULTS)
+
 # The partition first, since the top adds its counts to the total
 figures:
 	$(MAKE) --no-print-directory BLOCK=sap_sector figures-level
-	$(MAKE) --no-print-directory BLOCK=sap_top figures-level
+	$(MAKE) --no-print-directory BLOCK=sap_top RESULTS=$(DELIVERED_TOP) FIGURES_EARLIER=$(BUILD)/sap_top figures-level
 
 # One session for each database, which a session can read only once
 # $(call figures_cmd,STAGE)
 define figures_cmd
-FIGURES_STAGE=$(1) FIGURES_PLANNED_CELLS=$(PLANNED_CELLS) \
+FIGURES_STAGE=$(1) FIGURES_PLANNED_CELLS=$(PLANNED_CELLS) FIGURES_EARLIER=$(FIGURES_EARLIER) \
 $(call pnr_cmd,scripts/figures.tcl,$(LOGS)/$(1).figures.log)
 endef
 
@@ -58,18 +62,19 @@ figures-fails:
 
 SIGNOFF_RUNS := $(BUILD)/signoff
 
-# Worst paths, IR drop and feed points of each level's last sign-off
+# Worst paths, IR drop and feed points of the partition's and the delivered
+# top's last sign-off, each excerpt beside its level's layout
 signoff-excerpt:
-	status=0; for level in sap_sector sap_top; do \
-	  mkdir -p $(BUILD)/$$level/reports; \
-	  python3 scripts/signoff_excerpt.py $(SIGNOFF_RUNS)/$$level $(BUILD)/$$level/reports/signoff_excerpt.txt || status=1; \
+	status=0; for pair in sap_sector:$(BUILD)/sap_sector $(DELIVERED_SIGNOFF):$(DELIVERED_TOP); do \
+	  mkdir -p $${pair#*:}/reports; \
+	  python3 scripts/signoff_excerpt.py $(SIGNOFF_RUNS)/$${pair%%:*} $${pair#*:}/reports/signoff_excerpt.txt || status=1; \
 	done; exit $$status
 
 # A copy of the top's sign-off without one hold report and with one setup
 # report cut before its slack must fail on both
 signoff-excerpt-fails:
 	rm -rf $(EXCERPT_FAILS) && mkdir -p $(EXCERPT_FAILS)
-	cd $(SIGNOFF_RUNS)/sap_top && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt ir/*.log ir/*.tcl $(abspath $(EXCERPT_FAILS))
+	cd $(SIGNOFF_RUNS)/$(DELIVERED_SIGNOFF) && cp --parents report.json timing/*/*/setup.rpt timing/*/*/hold.rpt ir/*.log ir/*.tcl $(abspath $(EXCERPT_FAILS))
 	rm $(EXCERPT_FAILS)/timing/shift/fast_*/hold.rpt
 	sed -i '/slack (/d' $(EXCERPT_FAILS)/timing/func/slow_*/setup.rpt
 	status=0; python3 scripts/signoff_excerpt.py $(EXCERPT_FAILS) $(EXCERPT_FAILS)/signoff_excerpt.txt || status=$$?; test $$status -eq 1

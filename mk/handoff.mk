@@ -13,7 +13,11 @@ HANDOFF_CORNERS := slow:max typ:nom fast:min
 corner_of = $(word 1,$(subst :, ,$(1)))
 rc_of     = $(word 2,$(subst :, ,$(1)))
 
-HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb v gds,$(BUILD)/$(level)/6_final.$(kind)))
+# The folder of a level's final views. The chip takes the delivered top by
+# the name sap_top, whatever its folder.
+handoff_results = $(if $(filter sap_top,$(1)),$(DELIVERED_TOP),$(BUILD)/$(1))
+
+HANDOFF_INPUTS := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb def v gds,$(call handoff_results,$(level))/6_final.$(kind)))
 HANDOFF_FILES  := $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).lef $(level).v \
                   $(foreach pair,$(HANDOFF_CORNERS),$(level)_$(call corner_of,$(pair)).lib) \
                   $(foreach pair,$(HANDOFF_CORNERS),$(level)_rc$(call rc_of,$(pair)).spef) \
@@ -54,9 +58,9 @@ endef
 # $(call handoff_level,LEVEL)
 define handoff_level
 mkdir -p $(HANDOFF_WORK)/$(1)
-cp $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $(HANDOFF_WORK)/$(1)/
-cp $(BUILD)/$(1)/6_final.gds $(HANDOFF)/$(1).gds
-cp $(BUILD)/$(1)/6_final.v   $(HANDOFF)/$(1).v
+cp $(call handoff_results,$(1))/6_final.odb $(call handoff_results,$(1))/6_final.def $(HANDOFF_WORK)/$(1)/
+cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1).gds
+cp $(call handoff_results,$(1))/6_final.v   $(HANDOFF)/$(1).v
 grep -v '^set_driving_cell' constraints/$(1).sdc > $(HANDOFF_WORK)/$(1)/timing.sdc
 endef
 

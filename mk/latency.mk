@@ -2,7 +2,7 @@
 # latency.mk : series read latency and read stage slack
 # ============================================================================
 
-LATENCY_BENCH   := designs/sap_top.json
+LATENCY_BENCH   := $(DELIVERED_DESIGN)
 LATENCY_CHECK   := tb/sap_series_latency_check.sv
 LATENCY_CASE    := tests/cases/series_read_five_cycles.patch
 LATENCY_SECTORS := 4
@@ -18,6 +18,14 @@ STAGES_DATABASE    ?= 6_final
 # ============================================================================
 # Read latency in the bench
 # ============================================================================
+
+# Every file that the design names for its RTL and bench
+latency_files = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join(design["files"] + design["bench"]["files"] + design["bench"]["data"]))' $(LATENCY_BENCH))
+
+# The folder that holds the design's rtl/, tb/ and tests/, as its first RTL
+# file names it, empty for the checkout's own
+LATENCY_ROOT = $(patsubst %rtl/,%,$(dir $(firstword $(latency_files))))
 
 # The top's RTL and bench files under a root, and the bench's runs with the
 # core period, as the design file lists them
@@ -38,7 +46,22 @@ latency_first_run = python3 -c 'import json, sys; design = json.load(open(sys.ar
 define latency_list
 mkdir -p $(dir $(1))
 printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MEMORY_CORE) \
-  $(VIEWS)/verilog/*.v $$($(call latency_sources,$(2))) $(3) > $(1)
+  $(abspath $(VIEWS))/verilog/*.v $$($(call latency_sources,$(2))) $(3) > $(1)
+endef
+
+# The bench opens its vectors by paths relative to where it runs, so it runs
+# in the design's source folder under ROOT. File list and log are absolute.
+# $(call latency_sim,ROOT,FILE_LIST,LOG)
+latency_sim = ( cd $(1)/$(LATENCY_ROOT) && $(call sim_cmd,$(2),sap_top_tb,$(SIM_SEED),$(3)) )
+
+# A copy of the design's sources with a failing case applied, at the paths
+# that the design file gives them below COPY
+# $(call latency_copy,COPY,PATCH)
+define latency_copy
+mkdir -p $(1)/$(LATENCY_ROOT)
+cp -r $(addprefix $(LATENCY_ROOT),rtl tb tests) $(1)/$(LATENCY_ROOT)
+patch -d $(1)/$(LATENCY_ROOT) -p1 --quiet < $(2)
+! diff -rq $(LATENCY_ROOT)rtl $(1)/$(LATENCY_ROOT)rtl > /dev/null
 endef
 
 # A run passes on exit 0 and BENCH PASS, with one summary from each sector's
@@ -59,12 +82,13 @@ endef
 
 # Every run of the bench, and at least one read in each sector over all runs
 series-latency: views
+	$(call design_files_check,$(latency_files))
 	rm -rf $(LATENCY_WORK)
-	$(call latency_list,$(LATENCY_WORK)/files.f,$(CURDIR),$(CURDIR)/$(LATENCY_CHECK))
+	$(call latency_list,$(LATENCY_WORK)/files.f,$(CURDIR),$(CURDIR)/$(LATENCY_ROOT)$(LATENCY_CHECK))
 	status=0; number=0; \
 	while read -r words; do \
 	  number=$$((number + 1)); run=0; \
-	  $(call sim_cmd,$(LATENCY_WORK)/files.f $$words,sap_top_tb,$(SIM_SEED),$(LATENCY_WORK)/run$$number.log) || run=$$?; \
+	  $(call latency_sim,$(CURDIR),$(abspath $(LATENCY_WORK))/files.f $$words,$(abspath $(LATENCY_WORK))/run$$number.log) || run=$$?; \
 	  ( $(call latency_judge,$(LATENCY_WORK)/run$$number.log,$$run,$$words) ) || status=1; \
 	done < <($(latency_runs)); \
 	test $$number -gt 0 || { echo "FAIL $(LATENCY_BENCH) lists no bench run"; exit 1; }; \
@@ -77,18 +101,16 @@ series-latency: views
 LATENCY_COPY = $(abspath $(LATENCY_FAILS_WORK))/project
 
 series-latency-fails: series-latency
-	rm -rf $(LATENCY_FAILS_WORK) && mkdir -p $(LATENCY_FAILS_WORK)/project
-	cp -r rtl tb designs $(LATENCY_FAILS_WORK)/project/
-	patch -d $(LATENCY_FAILS_WORK)/project -p1 --quiet < $(LATENCY_CASE)
-	! cmp -s rtl/sap_series_store.sv $(LATENCY_FAILS_WORK)/project/rtl/sap_series_store.sv
+	rm -rf $(LATENCY_FAILS_WORK)
+	$(call latency_copy,$(LATENCY_COPY),$(LATENCY_CASE))
 	$(call latency_list,$(LATENCY_FAILS_WORK)/board.f,$(LATENCY_COPY),)
-	$(call latency_list,$(LATENCY_FAILS_WORK)/check.f,$(LATENCY_COPY),$(LATENCY_COPY)/$(LATENCY_CHECK))
+	$(call latency_list,$(LATENCY_FAILS_WORK)/check.f,$(LATENCY_COPY),$(LATENCY_COPY)/$(LATENCY_ROOT)$(LATENCY_CHECK))
 	words=$$($(latency_first_run)); \
-	status=0; $(call sim_cmd,$(LATENCY_FAILS_WORK)/board.f $$words,sap_top_tb,$(SIM_SEED),$(LATENCY_FAILS_WORK)/board.log) || status=$$?; \
+	status=0; $(call latency_sim,$(LATENCY_COPY),$(abspath $(LATENCY_FAILS_WORK))/board.f $$words,$(abspath $(LATENCY_FAILS_WORK))/board.log) || status=$$?; \
 	test $$status -eq 0 && grep -q '^BENCH PASS' $(LATENCY_FAILS_WORK)/board.log \
 	  || { echo "FAIL the scoreboard alone should pass the five-cycle variant"; tail -5 $(LATENCY_FAILS_WORK)/board.log; exit 1; }; \
 	echo "PASS scoreboard alone, $$words: BENCH PASS on the five-cycle variant"; \
-	status=0; $(call sim_cmd,$(LATENCY_FAILS_WORK)/check.f $$words,sap_top_tb,$(SIM_SEED),$(LATENCY_FAILS_WORK)/check.log) || status=$$?; \
+	status=0; $(call latency_sim,$(LATENCY_COPY),$(abspath $(LATENCY_FAILS_WORK))/check.f $$words,$(abspath $(LATENCY_FAILS_WORK))/check.log) || status=$$?; \
 	test $$status -ne 0 || { echo "FAIL the latency check passed the five-cycle variant"; exit 1; }; \
 	echo "PASS latency check, $$words: fails the five-cycle variant with exit $$status"
 	grep -m 1 'series read latency:.*$(LATENCY_MISSED)' $(LATENCY_FAILS_WORK)/check.log

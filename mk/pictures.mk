@@ -26,4 +26,4 @@ endef
 pictures:
 	mkdir -p $(FIGURES)
 	$(call picture_cmd,sap_sector,$(BUILD)/sap_sector/6_final.def,,360)
-	$(call picture_cmd,sap_top,$(BUILD)/sap_top/6_final.def,$(BUILD)/sap_sector/views/sap_sector.lef,800)
+	$(call picture_cmd,sap_top,$(DELIVERED_TOP)/6_final.def,$(BUILD)/sap_sector/views/sap_sector.lef,800)

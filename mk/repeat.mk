@@ -6,6 +6,12 @@ HANDOFF_REPEAT   := $(BUILD)/handoff_repeat
 HANDOFF_LAYOUTS  := --same '*.gds' --same '*.lef' --same '*.v'
 COMPARE_MANIFEST := python3 scripts/compare_manifests.py
 
+# The last release's manifest, the files that must have its bytes, and the
+# reason for each file that may differ from it
+HANDOFF_BASELINE  := $(HANDOFF_RECORD)/manifest-1.0.1.txt
+HANDOFF_UNCHANGED := --same sap_sector.gds --same sap_sector.lef --same sap_sector.v
+HANDOFF_CHANGES   := $(HANDOFF_RECORD)/changes-1.1.txt
+
 .PHONY: handoff-repeat handoff-compare handoff-compare-fails
 
 # A second hand-off from the same databases must give every file the same
@@ -17,13 +23,16 @@ handoff-repeat:
 	  || { tail -20 $(BUILD)/handoff_repeat.log; exit 1; }
 	$(COMPARE_MANIFEST) $(HANDOFF)/MANIFEST $(HANDOFF_REPEAT)/MANIFEST | tee $(HANDOFF_REPEAT)/compare.txt
 
-# The layouts and netlists must be those of the committed manifest, the
-# record of the last release; the other views are listed
+# The partition's layout and netlist must keep the last release's bytes,
+# and every other file that differs must have its reason in the table
 handoff-compare:
 	test -f $(HANDOFF)/MANIFEST || { echo "FAIL no $(HANDOFF)/MANIFEST; run make handoff first"; exit 1; }
-	$(COMPARE_MANIFEST) $(HANDOFF_RECORD)/manifest.txt $(HANDOFF)/MANIFEST $(HANDOFF_LAYOUTS) | tee $(HANDOFF)/compare.txt
+	$(COMPARE_MANIFEST) $(HANDOFF_BASELINE) $(HANDOFF)/MANIFEST $(HANDOFF_UNCHANGED) --reasons $(HANDOFF_CHANGES) \
+	  | tee $(HANDOFF)/compare.txt
 
-# A changed GDS and a missing LEF must fail, a changed Liberty alone must not
+# A changed GDS and a missing LEF must fail, a changed Liberty alone must not.
+# With a table of reasons, a changed Liberty that has none must fail, and so
+# must an equal netlist that has one.
 handoff-compare-fails:
 	mkdir -p $(BUILD)
 	status=0; $(COMPARE_MANIFEST) tests/cases/manifest_old.txt tests/cases/manifest_new.txt $(HANDOFF_LAYOUTS) \
@@ -33,3 +42,11 @@ handoff-compare-fails:
 	grep -q '^block.lef .* only in old  FAIL$$' $(BUILD)/manifest_compare_bad.txt
 	grep -q '^block_slow.lib .* different$$' $(BUILD)/manifest_compare_bad.txt
 	grep -q '^FAIL 2 of 3 files' $(BUILD)/manifest_compare_bad.txt
+	status=0; $(COMPARE_MANIFEST) tests/cases/manifest_old.txt tests/cases/manifest_new.txt --reasons tests/cases/manifest_reasons.txt \
+	  > $(BUILD)/manifest_reasons_bad.txt || status=$$?; test $$status -eq 1
+	cat $(BUILD)/manifest_reasons_bad.txt
+	grep -q '^block.gds .* different: ' $(BUILD)/manifest_reasons_bad.txt
+	grep -q '^block.lef .* only in old: ' $(BUILD)/manifest_reasons_bad.txt
+	grep -q '^block_slow.lib .* different  FAIL no reason given$$' $(BUILD)/manifest_reasons_bad.txt
+	grep -q '^block.v .* equal  FAIL equal, yet given a reason$$' $(BUILD)/manifest_reasons_bad.txt
+	grep -q '^FAIL 1 of 3 files that differ have no reason' $(BUILD)/manifest_reasons_bad.txt

@@ -4,7 +4,7 @@
 
 .PHONY: withdrawn-gds withdrawn-gds-fails
 
-WITHDRAWN_GDS       := $(BUILD)/sap_sector/6_final.gds $(BUILD)/sap_top/6_final.gds
+WITHDRAWN_GDS       := $(BUILD)/sap_sector/6_final.gds $(DELIVERED_TOP)/6_final.gds
 WITHDRAWN_GDS_FAILS := $(BUILD)/withdrawn_gds_fails
 
 # The GDS files are read as they stand, since a rule for them would start a

@@ -7,6 +7,13 @@ if {$stage eq "6_final"} {
   set ::clock_tree_built 1
 }
 source flow/common/setup.tcl
+
+# The stages before the final one are read where they were run, which for an
+# ECO'd top is the top that it started from
+set earlier_results [expr {[info exists ::env(FIGURES_EARLIER)] ? $::env(FIGURES_EARLIER) : $results}]
+if {$stage ne "6_final"} {
+  set results $earlier_results
+}
 open_stage $stage
 
 set design   [ord::get_db_block]
@@ -110,13 +117,18 @@ if {$stage ne "6_final"} {
   exit
 }
 
-set lines [list "$block figures from $results/6_final.odb" ""]
+set origin $results/6_final.odb
+if {$earlier_results ne $results} {
+  append origin ", earlier stages from $earlier_results"
+}
+set lines [list "$block figures from $origin" ""]
 
 # The row of an earlier stage, if its session wrote one after the database
 proc earlier_row {earlier fields} {
-  global reports results failures
+  global reports earlier_results failures
   set file $reports/$earlier.figures.txt
-  if {![file exists $file] || [file mtime $file] < [file mtime $results/$earlier.odb]} {
+  if {![file exists $file] || ![file exists $earlier_results/$earlier.odb]
+      || [file mtime $file] < [file mtime $earlier_results/$earlier.odb]} {
     lappend failures "no utilization row of $earlier newer than its database ($file)"
     return
   }

@@ -69,7 +69,7 @@ $(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEW
 # ============================================================================
 
 TOP_BLOCK      := sap_top
-TOP_RESULTS    := $(BUILD)/$(TOP_BLOCK)
+TOP_RESULTS    := $(DELIVERED_TOP)
 PARTITION_LEFS := $(foreach m,$(MEMORIES),$(VIEWS)/lef/$(m).lef)
 
 .PHONY: flat-timing
