@@ -301,3 +301,83 @@ below. Run 17 is the release run of 1.0.1.
        each of the 18 memories holds every bench run to them. The three
        mutants fail it.
      - ``make memory-enables-fails`` in CI
+
+Release 1.1 findings
+====================
+
+Working one case through the handover rule of release 1.0.1 found the
+defect H1, which release 1.1 corrects by a functional ECO on the released
+top. The plan of that ECO was then reviewed against the requirements, the
+released RTL, bench and flow, and the sign-off's notes on ECOs, which gave
+G1 to G5. The ECO's record is run 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Sector 1 beam 63 has no detection (fit_ok 0, quality 0) and sector 2
+       beam 0 a good fit of quality 0. The qualities are equal, so release
+       1.0.1 flags sector 2 beam 0, the only valid crossing of the overlap,
+       and keeps the empty sounding.
+     - serious
+     - Each pair is ranked by fit_ok first and by quality second.
+       sap_handover captures write_data[51] beside the quality by the
+       capture gates that exist, as an ECO on the released top.
+     - ``+test=strobe_align``; ``make handover-case handover-case-fails``
+       in CI; run 18
+   * - G1
+     - Only the case of H1 separates the two rules, and the bench already
+       had twelve runs, the sign-off's maximum.
+     - serious
+     - The separating case is made at all three pairs on both stores inside
+       strobe_align, and strobe_align, ping_edges and reg_reset hold every
+       row of the rule at every pair on both stores. Every streamed ping is
+       checked against the rule in every run.
+     - ``make handover-case-fails`` (release 1.0.1's RTL fails at 6 of 6
+       pairs and stores), ``make handover-case`` in CI
+   * - G2
+     - The ECO removes the old comparator cells, which frozen placement
+       reports, and each capture gate's leaves hold up to eight sinks, so a
+       new sink on a full leaf breaks the fanout limit and a new clock
+       buffer changes the tree. A resized start cell moves at legalization.
+     - serious
+     - The removed cells and the twelve new sinks are listed under the
+       frozen table's exceptions, named from the start netlist. Each new
+       register joins a leaf of its own gate with room, or the gate's net,
+       so no clock cell is added. No start cell is resized, and the new
+       cells take free sites or fillers' sites, so none moves.
+     - sign-off of sap_top_eco: frozen, electrical and goals
+       (cells_moved 0) in run 18
+   * - G3
+     - The own checks and the hand-off read build/sap_top/6_final.* and
+       build/signoff/sap_top, which stay the base top, and runs/signoff.csv
+       had no sap_top_eco row, so the record check stopped at the release
+       bars.
+     - serious
+     - Every own check and the hand-off read the top named by the
+       Makefile's delivered-top variables, which is the ECO'd top, and the
+       sap_top_eco rows are recorded by a --record run.
+     - the release run of 1.1
+   * - G4
+     - A third function run of a whole top pushes CI past 20 minutes,
+       while the released top's bench runs on locked inputs that can no
+       longer change.
+     - moderate
+     - CI runs only the lock and design checks of the released top, and
+       bench, coverage and mutants on the ECO's configuration.
+     - CI (scripts/ci.sh)
+   * - G5
+     - The layout stamps hash every flow/sap_top/*.tcl and the thread
+       count, so an ECO script there would rebuild the base top from its
+       floorplan.
+     - moderate
+     - The ECO's scripts lie in flow/sap_top_eco/, and the ECO holds the
+       rebuilt base top's GDS, and the partition's GDS and LEF, to release
+       1.0.1's manifest before it starts, at THREADS=9.
+     - ``make eco-base-check`` within ``make eco-top``

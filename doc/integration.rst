@@ -175,8 +175,11 @@ In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1. In ``test_mode`` every reset synchronizer takes its output from the
 reset port, so scan controls every reset. The block has 56 chains: 48 pass
 through the partitions (12 each, 462 or 463 flip-flops) and 8 through the
-top's own logic (seven of 187 or 188 flip-flops on ``core_clk`` and the last,
-on ``scan_in[55]``, of 86 on ``reg_clk``). No chain inverts. The chain tables
+top's own logic (seven on ``core_clk`` and the last, on ``scan_in[55]``, of
+86 on ``reg_clk``). The seven ``core_clk`` chains of the top hold 187 or 188
+flip-flops in release 1.0.1; in release 1.1 chains 53 and 54 hold 196 and
+192, since the ECO stitched its 12 fit registers into them. No chain
+inverts. The chain tables
 give each chain's clock, length, ports and first and last flip-flop.
 
 What the chip must do
@@ -226,3 +229,34 @@ less 0.35 ns of uncertainty and the capture register's setup, so its read
 could not be taken in one cycle. The two banks add 36,255 um2 of macro area
 per partition, which the partition outline (1,288.32 x 1,708.56 um at 53%
 utilization) absorbs.
+
+Changes in release 1.1
+======================
+
+Release 1.1 changes the top's handover rule and nothing else of the block's
+behaviour: ports, register map, sounding word layout, stream timing and
+throughput are those of release 1.0.1. Each overlapping pair of edge beams
+(sector s beam 63 and sector s+1 beam 0, on each sounding store) is ranked
+by fit_ok first and by quality second (interface specification, section
+Sounding word; specification, section Handover). Release 1.0.1 ranked by
+quality alone, so a beam without a good fit kept the flag off a good fit of
+quality 0 beside it; that is the only case in which the two rules differ.
+
+The change is a functional ECO on release 1.0.1's routed top. For the chip:
+
+- ``sap_sector.gds``, ``sap_sector.lef``, ``sap_sector.v``, its Liberty,
+  SPEF, SDC and chain files keep release 1.0.1's bytes.
+- ``sap_top.gds`` and ``sap_top.v`` carry the ECO's cells: 283 cells of the
+  old comparators removed and 315 added, no other cell moved. The outline,
+  pins, pin order, power grid and clock tree are as in release 1.0.1; the
+  12 new registers hang on leaves of their existing capture gates.
+- ``sap_top.lef`` keeps the outline and all 534 pins; only its obstructions
+  follow the rerouted nets.
+- ``sap_top`` Liberty views keep their pins and arcs, with values timed on
+  the ECO'd layout; the SPEF files follow the new and rerouted nets; the SDC
+  files differ only in the reference pins, which are picked again on the
+  ECO'd layout.
+- The chain table of the top gives chains 53 and 54 their new lengths.
+
+``make handoff-compare`` lists each file that differs from release 1.0.1
+with its reason; doc/handoff/changes-1.1.txt holds the reasons.

@@ -27,3 +27,17 @@ sap_top,setup_slack_ns,1.45621
 sap_top,synth_cells,3845
 sap_top,timed_endpoints,7814
 sap_top,wire_length_um,1.47712e+06
+sap_top_eco,bench_snapshot_cycles,2087
+sap_top_eco,cell_area_um2,154137
+sap_top_eco,core_area_um2,1.48142e+07
+sap_top_eco,die_area_um2,1.48142e+07
+sap_top_eco,excepted_endpoints,902
+sap_top_eco,exceptions,16
+sap_top_eco,hold_slack_ns,0.084858
+sap_top_eco,max_delays_ns,29
+sap_top_eco,period_ns,9.76562
+sap_top_eco,power_mw,128.747
+sap_top_eco,setup_slack_ns,1.45094
+sap_top_eco,synth_cells,3875
+sap_top_eco,timed_endpoints,7862
+sap_top_eco,wire_length_um,1.48491e+06
