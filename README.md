@@ -21,22 +21,24 @@ macros, partitions, channels, corridor and keep-out labelled, are in
 
 ## Status
 
-Both levels are **signed off from one commit**. A fresh clone of commit
-`7bd5cc2` with an empty build folder ran `make signoff` (run 15 in runs/): it
-rebuilt both levels to GDS, and `sap_sector` and `sap_top` each ended
-SIGNOFF PASS with the die-area limits and the record check against
-runs/signoff.csv, and every own check passed, in 115 minutes. The figures
-below come from that run. Release 1.0 is described below.
+Release 1.1 (VERSION 1.1) delivers the top with the handover ECO
+(`sap_top_eco`) and the partition of release 1.0.1. The partition's figures
+below come from run 15, whose layout every later release rebuilds byte for
+byte; the top's come from the ECO's runs on commit `1fd6b2c` and its rebuild
+(run 18). The release run of 1.1, a fresh clone of the release commit with
+`make signoff RELEASE=1`, is run 19; its result is recorded in the commit
+that follows the release commit, and until then the DRC and LVS of the
+ECO'd top and the own checks on it are not signed off.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.361 ns, hold +0.094 ns | run 15 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.456 ns, hold +0.083 ns (partitions by their views) | run 15 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.451 ns, hold +0.085 ns (partitions by their views; release 1.0.1: +1.456 and +0.083 ns) | run 18 |
 | flat timing across the hierarchy | not negative | setup +1.366 ns (slow), hold +0.088 ns (fast) | run 15, make flat-timing |
 | snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 15 |
 | partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
-| top's own cells | 3,845 estimate, 20,000 ceiling | 3,845 synthesized | run 15 |
-| placed cells, all levels | about 86,000 planned | 163,286 logic cells (4 x 38,845 + 7,906) | run 15, make figures |
+| top's own cells | 3,845 estimate, 20,000 ceiling | 3,875 synthesized (release 1.0.1: 3,845) | run 18 |
+| placed cells, all levels | about 86,000 planned | 163,318 logic cells (4 x 38,845 + 7,938) | run 18, make figures |
 | starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | run 17, make figures |
 | free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 39.4% at the floorplan and 40.8% after placement, top 2.4% and 2.7% | run 15, make figures |
 | partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
@@ -46,11 +48,11 @@ below come from that run. Release 1.0 is described below.
 | series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +5.047, +1.361, +7.936, +1.400 ns | run 15 |
 | core_clk at port registers (slow) | reported | partition 1.417 to 1.503 ns (skew 0.086), top 2.502 to 2.566 ns (0.063) | run 15, make figures |
 | reg_clk at port registers (slow) | reported | 0.783 to 0.801 ns (skew 0.018) | run 15, make figures |
-| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 188 (top) | run 15, make scan-shift |
+| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 196 (top) | run 18, make scan-shift |
 | static IR drop, VDD | 1.0% a level, 2% summed | 0.065% + 0.108% = 0.173% | run 15 |
 | static IR drop, VSS | 1.0% a level, 2% summed | 0.042% + 0.084% = 0.126% | run 15 |
-| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW | run 15 |
-| routing, DRC, LVS | clean | clean at both levels, with the kit's extra rules | run 15 |
+| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW (128.747; release 1.0.1: 128.75 mW) | run 18 |
+| routing, DRC, LVS | clean | partition clean with the kit's extra rules (run 15); ECO'd top routed with no violation, DRC and LVS in the release run | run 18 |
 | antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 15 |
 
 ## Open
@@ -61,10 +63,48 @@ below come from that run. Release 1.0 is described below.
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 | flow's extraction | the partition's timing views for the top and the flat timing take the router's extraction, which gives the partition's worst setup path 1.291 ns where the sign-off's gives 1.361 ns; they steer the top's layout, which this release keeps, so they are left as they are (the hand-off's SPEF and views come from the sign-off's extractor) |
 
+## Release 1.1
+
+Release 1.1 corrects the top's handover rule. Each overlapping pair of edge
+beams (sector s beam 63 and sector s+1 beam 0, on each sounding store) is
+now ranked by fit_ok first and by quality second, so a beam without a good
+fit no longer takes the handover flag from a good fit of quality 0
+(interface specification, section Sounding word). Ports, register map,
+sounding word layout, stream timing and throughput are as in release 1.0.1.
+
+The change is a functional ECO on release 1.0.1's routed top (run 18).
+rtl/, tb/ and the model keep release 1.0.1's bytes and are locked; the RTL,
+bench and model changes are patches in eco/, which `make eco-sources`
+applies to a copy under build/sap_top_eco/src. `make eco-top` rebuilds the
+released top, holds its GDS and the partition's GDS and LEF to release
+1.0.1's manifest (doc/handoff/manifest-1.0.1.txt, at THREADS=9), synthesizes
+the patched RTL, and brings the changed registers' cones into the routed
+database by the scripts in flow/sap_top_eco/: 283 cells removed, 315 added
+(12 fit_ok registers, 301 cone cells, 2 fanout buffers), no start cell moved,
+852 nets rerouted. The partitions' views keep their bytes. The sign-off
+configuration of the ECO'd top is signoff/sap_top_eco.toml, with the same
+limits as the top, a frozen table against the released top and the ECO's
+own goals. The own checks and the hand-off read the ECO'd top, and
+`make handoff-compare` lists every file that differs from release 1.0.1 with
+its reason (doc/handoff/changes-1.1.txt).
+
+![ECO cells near the handover registers](doc/figures/sap_top_eco_region.png)
+
+The ECO's 315 cells in green among the top's logic around the handover
+registers, from the ECO'd top of run 18 (`make eco-picture`).
+
+Release 1.1 is the commit that sets VERSION to 1.1. Its release run (run 19)
+is a fresh clone of that commit with an empty build folder running
+`make signoff RELEASE=1 THREADS=9`: the sign-off of `sap_sector` and
+`sap_top_eco` at the release bars with the record check, every own check on
+the ECO'd top, and the rebuilt partition and base top held to release
+1.0.1's manifest. Its record follows in a commit that changes documents
+only.
+
 ## Release 1.0.1
 
-Release 1.0.1 corrects the hand-off views and changes no RTL and no layout:
-the GDS, LEF and netlists of both levels keep the bytes of release 1.0.
+Release 1.0.1 corrected the hand-off views and changed no RTL and no layout:
+the GDS, LEF and netlists of both levels kept the bytes of release 1.0.
 
 - The constraints are delivered in standard SDC commands that load no
   script, one file for each mode and corner, with the reference pin that
@@ -89,12 +129,10 @@ Release 1.0.1 is commit `e004823`. A fresh clone of it with an empty build
 folder ran `make signoff RELEASE=1` (run 17): `sap_sector` and `sap_top`
 each ended SIGNOFF PASS at the release bars, with the die-area limits and
 the record check and nothing pending, and every own check passed, in
-254 minutes (the top's DRC alone took 171 minutes on this run's machine,
-against 74 in run 16). The GDS, LEF and netlists of both levels have release 1.0's
-SHA-256. The Liberty, SPEF and SDC files differ from release 1.0's, as run 17
-lists, and a second hand-off from the same databases gave all 32 files the
-same bytes. The sign-off's figures are those of the table above. Still open
-are the items of the table above.
+254 minutes. Its failing-case recipes for the series latency and memory
+enables piped the bench's runs into `head`, which could fail under
+unbuffered output; commit `66bc12e` mended them, and release 1.1 holds the
+mend.
 
 ## Release 1.0
 
@@ -125,38 +163,55 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check, `signoff run --only lock,design,bench,coverage,mutants`
-at both levels beside the flow checks, the partition's flow through placement
-with the floorplan check and the equivalence proof, the top's placement, the
-withdrawn-shape count, the scan shift and four-state simulations, the series
-read latency and the memory enables over every bench run, and the failing
-cases of the strict antenna check, the read latency and read stages, the
-memory enables, the GDS count, the chain tracing, the hand-off constraints
-and the manifest comparison, and `signoff run --early` on both levels, and
-ends with a count of passed and failed checks. On a clean clone of commit
-`66bc12e` with an empty HOME and unbuffered Python output it passed 23 of 23
-in 1,077 s. That commit mends the series-latency and memory-enable failing
-cases, which took the bench's first run through a pipe into `head`: with
-unbuffered output the writer could meet a closed pipe, and pipefail then
-failed the check before any simulation ran. It changes no design file, view
-or sign-off input, so release 1.0.1 and run 17 stand as recorded.
+It runs the model's self-check and the golden vectors, the lock and design
+checks of the released top's configuration (its RTL and bench are locked, so
+its function is not run again), the ECO's patched sources (`make eco-sources`),
+`signoff run --only lock,design,bench,coverage,mutants` on the partition and
+on the ECO's configuration `sap_top_eco` beside the flow checks, the
+partition's flow through placement with the floorplan check and the
+equivalence proof, the top's placement, the withdrawn-shape count, the scan
+shift and four-state simulations, the series read latency and the memory
+enables over every bench run, the failing cases of the strict antenna check,
+the read latency and read stages, the memory enables, the GDS count, the
+chain tracing, the hand-off constraints and the manifest comparison,
+`signoff run --early` on both levels, and the handover case that separates
+release 1.1's rule from 1.0.1's (`make handover-case`, which passes on the
+patched RTL, and `make handover-case-fails`, which fails on the released
+RTL), and ends with a count of passed and failed checks. On a clean clone of
+commit `1fd6b2c` with an empty HOME and unbuffered Python output it passed 26
+of 26 in about 1,300 s, on a machine that was running other jobs.
+
+Which check runs where: CI runs the function checks of both configurations
+and the flow up to placement; the layouts, the ECO, the whole sign-off of
+each level and the own checks on the routed levels run only in
+`make signoff`.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
-its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
-rebuilds every level from the checkout, runs the sign-off of each and then
-`make own-checks` (flat timing, scan shift, four-state run, strict antenna
+its views for the top, and `make BLOCK=sap_top final` the released top.
+`make eco-top` builds the released top, holds its GDS and the partition's
+GDS and LEF to release 1.0.1's manifest (`make eco-base-check`, at
+THREADS=9), applies the patches in eco/ to a copy of the sources
+(`make eco-sources`), synthesizes it and makes the ECO on the routed top;
+its result is under build/sap_top_eco. `make signoff` rebuilds every level
+from the checkout, the ECO included, runs the sign-off of `sap_sector` and
+of `sap_top_eco` and then `make own-checks` on the partition and the ECO'd
+top (flat timing, scan shift, four-state run, strict antenna
 check, withdrawn shape in the GDS, series read latency and stage slack,
 memory enables, cells by unit, figures, sign-off excerpts, and the hand-off
 views with their constraint check, repeat and comparison, each with its
-failing case). `make signoff RELEASE=1` runs the sign-off at the release bars.
+failing case). `make signoff RELEASE=1` runs the sign-off at the release bars, and
+`make signoff-base` repeats the released top's own sign-off.
 `make handoff` writes the hand-off views under build/handoff/ and checks
 their constraints against the project's (`make handoff-sdc-check`),
 `make handoff-repeat` builds them a second time from the same databases and
-compares every file, `make handoff-compare` holds their GDS, LEF and
-netlists to the committed manifest, and `make handoff-record` copies the
+compares every file, `make handoff-compare` holds every file to release 1.0.1's
+manifest and fails on a file that differs without a reason in
+doc/handoff/changes-1.1.txt, and `make handoff-record` copies the
 manifest and chain tables into doc/handoff/.
 `make pictures` writes the layout pictures in doc/figures/, also at 2,000
-pixels with the macros labelled. Both levels' GDS are written without time
+pixels with the macros labelled. `make eco-picture` draws the ECO'd top with the
+ECO's cells marked (doc/figures/sap_top_eco.png and
+doc/figures/sap_top_eco_region.png). Both levels' GDS are written without time
 stamps, so a rebuild from the same database gives the same file.
 
 ## Documents
