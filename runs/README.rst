@@ -28,6 +28,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 16  both levels, release 1.0         sign-off    +1.361   0      +0.094 -        0     669,915      r16_release_signoff.rst
 17  both levels, release 1.0.1       sign-off    +1.361   0      +0.094 -        0     669,915      r17_release_signoff.rst
 18  sap_top, handover ECO           ECO         +1.451   0      +0.085 -        -     154,137      r18_handover_eco.rst
+19  both levels, release 1.1       sign-off    +1.361   0      +0.094 -        0     669,915      r19_release_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
@@ -35,8 +36,8 @@ fan-out. Run 10 has no DRC count, since its deck had not finished, and no
 slack, since the figures first given for it were misread (see its record).
 Overflow marked small is a few global-route tiles at one or two
 tracks over capacity, which detailed routing cleared.
-Runs 15, 16 and 17 give the partition's figures in their rows; the top's in
+Runs 15, 16, 17 and 19 give the partition's figures in their rows; the top's in
 the same runs are setup +1.456 ns, hold +0.083 ns and 153,217 um2.
-Run 18 gives the ECO'd top's figures from sign-off runs without DRC and
-LVS; its router ended with no violation, and its sign-off DRC is that of
-the release run of 1.1.
+Run 18 gives the ECO'd top's figures from sign-off runs without DRC; its
+router ended with no violation. In run 19 the ECO'd top has setup +1.451 ns,
+hold +0.085 ns and 154,137 um2, and passed DRC with the kit's extra rules.

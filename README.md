@@ -21,39 +21,40 @@ macros, partitions, channels, corridor and keep-out labelled, are in
 
 ## Status
 
-Release 1.1 (VERSION 1.1) delivers the top with the handover ECO
-(`sap_top_eco`) and the partition of release 1.0.1. The partition's figures
-below come from run 15, whose layout every later release rebuilds byte for
-byte; the top's come from the ECO's runs on commit `1fd6b2c` and its rebuild
-(run 18). The release run of 1.1, a fresh clone of the release commit with
-`make signoff RELEASE=1`, is run 19; its result is recorded in the commit
-that follows the release commit, and until then the DRC and LVS of the
-ECO'd top and the own checks on it are not signed off.
+Release 1.1 is **signed off**. A fresh clone of the release commit `9d7a71d`
+(VERSION 1.1) with an empty build folder ran `make signoff RELEASE=1
+THREADS=9` (run 19 in runs/): it rebuilt the partition and release 1.0.1's
+top and held them to that release's manifest, made the handover ECO on the
+top, and `sap_sector` and `sap_top_eco` each ended SIGNOFF PASS at the
+release bars, with the record check and nothing pending, and every own check
+passed on the partition and the ECO'd top, in 242 minutes. The partition's
+layout has the bytes of runs 15 to 17, so rows marked run 15 stand for it;
+the top's figures below are the ECO'd top's, from run 19.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.361 ns, hold +0.094 ns | run 15 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.451 ns, hold +0.085 ns (partitions by their views; release 1.0.1: +1.456 and +0.083 ns) | run 18 |
-| flat timing across the hierarchy | not negative | setup +1.366 ns (slow), hold +0.088 ns (fast) | run 15, make flat-timing |
-| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 15 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.451 ns, hold +0.085 ns (partitions by their views; release 1.0.1: +1.456 and +0.083 ns) | run 19 |
+| flat timing across the hierarchy | not negative | setup +1.366 ns (slow), hold +0.088 ns (fast) | run 19, make flat-timing |
+| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 19 |
 | partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
-| top's own cells | 3,845 estimate, 20,000 ceiling | 3,875 synthesized (release 1.0.1: 3,845) | run 18 |
-| placed cells, all levels | about 86,000 planned | 163,318 logic cells (4 x 38,845 + 7,938) | run 18, make figures |
+| top's own cells | 3,845 estimate, 20,000 ceiling | 3,875 synthesized (release 1.0.1: 3,845) | run 19 |
+| placed cells, all levels | about 86,000 planned | 163,318 logic cells (4 x 38,845 + 7,938) | run 19, make figures |
 | starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | run 17, make figures |
 | free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 39.4% at the floorplan and 40.8% after placement, top 2.4% and 2.7% | run 15, make figures |
 | partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
 | top outline, 2:1 | 14,700,000 to 14,880,000 um2 | 5,443.20 x 2,721.60 um, 14,814,213 um2 | run 15 |
 | channels between partitions | at most 50 um | 29.76 um | runs/r04 |
-| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 15 |
-| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +5.047, +1.361, +7.936, +1.400 ns | run 15 |
-| core_clk at port registers (slow) | reported | partition 1.417 to 1.503 ns (skew 0.086), top 2.502 to 2.566 ns (0.063) | run 15, make figures |
-| reg_clk at port registers (slow) | reported | 0.783 to 0.801 ns (skew 0.018) | run 15, make figures |
-| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 196 (top) | run 18, make scan-shift |
-| static IR drop, VDD | 1.0% a level, 2% summed | 0.065% + 0.108% = 0.173% | run 15 |
-| static IR drop, VSS | 1.0% a level, 2% summed | 0.042% + 0.084% = 0.126% | run 15 |
-| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW (128.747; release 1.0.1: 128.75 mW) | run 18 |
-| routing, DRC, LVS | clean | partition clean with the kit's extra rules (run 15); ECO'd top routed with no violation, DRC and LVS in the release run | run 18 |
-| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 15 |
+| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 19 |
+| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +5.047, +1.361, +7.936, +1.400 ns | run 19 |
+| core_clk at port registers (slow) | reported | partition 1.417 to 1.503 ns (skew 0.086), top 2.502 to 2.566 ns (0.063) | run 19, make figures |
+| reg_clk at port registers (slow) | reported | 0.783 to 0.801 ns (skew 0.018) | run 19, make figures |
+| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 196 (top) | run 19, make scan-shift |
+| static IR drop, VDD | 1.0% a level, 2% summed | 0.065% + 0.108% = 0.173% | run 19 |
+| static IR drop, VSS | 1.0% a level, 2% summed | 0.042% + 0.084% = 0.126% | run 19 |
+| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW (128.747; release 1.0.1: 128.75 mW) | run 19 |
+| routing, DRC, LVS | clean | clean at both levels; the ECO'd top with the kit's extra rules, the partition with them in run 15 (left out at the release bars, over 10,000 cells) | run 19 |
+| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 19 |
 
 ## Open
 
@@ -93,13 +94,17 @@ its reason (doc/handoff/changes-1.1.txt).
 The ECO's 315 cells in green among the top's logic around the handover
 registers, from the ECO'd top of run 18 (`make eco-picture`).
 
-Release 1.1 is the commit that sets VERSION to 1.1. Its release run (run 19)
-is a fresh clone of that commit with an empty build folder running
-`make signoff RELEASE=1 THREADS=9`: the sign-off of `sap_sector` and
-`sap_top_eco` at the release bars with the record check, every own check on
-the ECO'd top, and the rebuilt partition and base top held to release
-1.0.1's manifest. Its record follows in a commit that changes documents
-only.
+Release 1.1 is commit `9d7a71d`, which sets VERSION to 1.1. A fresh clone
+of it with an empty build folder ran `make signoff RELEASE=1 THREADS=9`
+(run 19): the rebuilt partition and base top equalled release 1.0.1's
+manifest, `sap_sector` and `sap_top_eco` each ended SIGNOFF PASS at the
+release bars with the record check and nothing pending (the top's frozen
+check: 315 cells added, 283 removed, none resized or moved, 852 nets
+rerouted; its DRC with the kit's extra rules), and every own check passed on
+the ECO'd top, in 242 minutes. `make handoff-compare` found the partition's
+16 hand-off files equal to release 1.0.1's and each of the top's 16 files
+different with its reason. Open at this release are the items of the table
+above, as at release 1.0.1.
 
 ## Release 1.0.1
 
