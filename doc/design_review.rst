@@ -373,7 +373,7 @@ G1 to G5. The ECO's record is run 18.
        bench, coverage and mutants on the ECO's configuration.
      - CI (scripts/ci.sh)
    * - G5
-     - The layout stamps hash every flow/sap_top/*.tcl and the thread
+     - The layout stamps hash every ``flow/sap_top/*.tcl`` and the thread
        count, so an ECO script there would rebuild the base top from its
        floorplan.
      - moderate

@@ -27,8 +27,8 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 15  both levels, one make signoff    sign-off    +1.361   0      +0.094 -        0     669,915      r15_closure_signoff.rst
 16  both levels, release 1.0         sign-off    +1.361   0      +0.094 -        0     669,915      r16_release_signoff.rst
 17  both levels, release 1.0.1       sign-off    +1.361   0      +0.094 -        0     669,915      r17_release_signoff.rst
-18  sap_top, handover ECO           ECO         +1.451   0      +0.085 -        -     154,137      r18_handover_eco.rst
-19  both levels, release 1.1       sign-off    +1.361   0      +0.094 -        0     669,915      r19_release_signoff.rst
+18  sap_top, handover ECO            ECO         +1.451   0      +0.085 -        -     154,137      r18_handover_eco.rst
+19  both levels, release 1.1         sign-off    +1.361   0      +0.094 -        0     669,915      r19_release_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by

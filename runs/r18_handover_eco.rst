@@ -135,12 +135,12 @@ Scan chains
 The 12 new registers join the two chains of the top that pass the handover
 registers. No other chain changes:
 
-===== ============ ===========
+===== ============= ===========
 Chain Release 1.0.1 Release 1.1
-===== ============ ===========
-53    188          196
-54    188          192
-===== ============ ===========
+===== ============= ===========
+53    188           196
+54    188           192
+===== ============= ===========
 
 ``make scan-shift`` shifts through all 56 chains of the ECO'd netlist
 (23,595 flip-flops, 12 more than before) and passes.
