@@ -52,9 +52,9 @@ SDC_SHIFT := constraints/$(BLOCK)_shift.sdc
 
 # The top that the own checks and the hand-off read: its final views, its
 # sign-off's name and the design file of its RTL and bench
-DELIVERED_TOP     := $(BUILD)/sap_top_eco
-DELIVERED_SIGNOFF := sap_top_eco
-DELIVERED_DESIGN  := designs/sap_top_eco.json
+DELIVERED_TOP     := $(BUILD)/sap_top
+DELIVERED_SIGNOFF := sap_top
+DELIVERED_DESIGN  := designs/sap_top.json
 
 # Scan ports, held off or left out when the layout is proved against the RTL
 SCAN_ENABLE := scan_en
@@ -79,7 +79,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff signoff-base own-checks clean \
+.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff own-checks clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -283,21 +283,15 @@ check-floorplan-fails: views
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
 
 # Every level from the checkout to GDS, its sign-off and the own checks,
-# one whole sign-off at a time. The top is release 1.0.1's, rebuilt and held
-# to that release's manifest, with the ECO of release 1.1 on it.
+# one whole sign-off at a time
 signoff:
 	$(MAKE) final BLOCK=sap_sector
 	$(MAKE) check-bank-branch check-bank-branch-fails sram-hold
 	signoff run signoff/sap_sector.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) abstract
-	$(MAKE) eco-top
-	signoff run signoff/sap_top_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-
-# The released top's own sign-off, as release 1.0.1 was signed off
-signoff-base:
 	$(MAKE) final BLOCK=sap_top
 	signoff run signoff/sap_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) own-checks
 
 # The release bars, with RELEASE=1
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
@@ -329,5 +323,4 @@ include mk/figures.mk
 include flow/sap_top/rules.mk
 include mk/enables.mk
 include mk/repeat.mk
-include mk/eco.mk
 include mk/handover.mk

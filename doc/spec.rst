@@ -544,10 +544,11 @@ Row Beam 63 of sector s            Beam 0 of sector s+1           Flagged soundi
 Release 1.0.1 compared quality alone. Because a failed fit and a beam without
 detection report quality 0, it flagged beam 0 of sector s+1 where beam 63 had
 no good fit and beam 0 a good fit of quality 0, and so kept the empty sounding.
-Every other pair is flagged alike under both rules. The rule is changed by a
-functional ECO of the top (``eco/rtl.patch``), in which ``sap_handover`` also
-captures ``fit_ok`` of both edge soundings. Ports, registers, the sounding
-word and the stream's timing are those of release 1.0.1.
+Every other pair is flagged alike under both rules. Release 1.1 changed the
+rule by a functional ECO of the top, and from release 2.0 the RTL holds it:
+``sap_handover`` also captures ``fit_ok`` of both edge soundings. Ports,
+registers, the sounding word and the stream's timing are those of release
+1.0.1.
 
 Stream
 ------

@@ -15,8 +15,7 @@ EXCERPT_FAILS := $(BUILD)/signoff_excerpt_fails
 # Layout figures
 # ============================================================================
 
-# The stages before the final one are read from this folder. An ECO'd top
-# has none of its own and takes those of the top that it started from.
+# The stages before the final one are read from this folder
 FIGURES_EARLIER = $(RESULTS)
 
 # The partition first, since the top adds its counts to the total

@@ -1,9 +1,9 @@
 # ============================================================================
-# handover.mk : separating case of the release 1.1 handover rule
+# handover.mk : separating case of the handover rule
 # ============================================================================
 
-HANDOVER_DESIGN  := designs/sap_top_eco.json
-HANDOVER_RELEASE := designs/sap_top.json
+HANDOVER_DESIGN  := designs/sap_top.json
+HANDOVER_FAULT   := tests/cases/handover_quality_only.patch
 HANDOVER_TEST    := strobe_align
 HANDOVER_PAIRS   := 6
 
@@ -20,18 +20,18 @@ HANDOVER_FAILS_WORK ?= $(BUILD)/handover_case_fails
 # File list and run
 # ============================================================================
 
-# The patched bench with the RTL that a design file lists, and the memory
-# and cell models of the latency run
-# $(call handover_list,FILE,RTL_DESIGN)
+# The bench with the RTL that the design file lists, each RTL file taken
+# from below ROOT, and the memory and cell models of the latency run
+# $(call handover_list,FILE,ROOT)
 define handover_list
 mkdir -p $(dir $(1))
 printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(MEMORY_CORE) \
-  $(VIEWS)/verilog/*.v $$(python3 -c 'import json, sys; \
-  print(" ".join(json.load(open(sys.argv[1]))["files"] + json.load(open(sys.argv[2]))["bench"]["files"]))' \
-  $(2) $(HANDOVER_DESIGN)) > $(1)
+  $(VIEWS)/verilog/*.v $$(python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); \
+  print(" ".join([os.path.join(sys.argv[2], name) for name in design["files"]] + design["bench"]["files"]))' \
+  $(HANDOVER_DESIGN) $(2)) > $(1)
 endef
 
-# The bench run of that test as the patched design lists it, with the core
+# The bench run of that test as the design lists it, with the core
 # period; a missing run fails the recipe
 handover_run = python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   runs = [run for run in design["bench"]["plusargs"] if run.split()[0] == "+test=" + sys.argv[2]]; \
@@ -39,42 +39,47 @@ handover_run = python3 -c 'import json, sys; design = json.load(open(sys.argv[1]
   print(runs[0] + " +period_ns=%s" % design["clocks"][0]["period_ns"])' $(HANDOVER_DESIGN) $(HANDOVER_TEST)
 
 # ============================================================================
-# Patched RTL
+# RTL
 # ============================================================================
 
 # The run passes, and its report shows the separating case at every pair
 # on both stores
-handover-case: eco-sources views
+handover-case: views
 	rm -rf $(HANDOVER_WORK)
-	$(call handover_list,$(HANDOVER_WORK)/files.f,$(HANDOVER_DESIGN))
-	grep -q '^$(ECO_SOURCES)/rtl/sap_handover.sv$$' $(HANDOVER_WORK)/files.f
+	$(call handover_list,$(HANDOVER_WORK)/files.f,.)
+	grep -q '^\./rtl/sap_handover.sv$$' $(HANDOVER_WORK)/files.f
 	words=$$($(handover_run)); \
 	status=0; $(call sim_cmd,$(HANDOVER_WORK)/files.f $$words,sap_top_tb,$(SIM_SEED),$(HANDOVER_WORK)/run.log) || status=$$?; \
 	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $(HANDOVER_WORK)/run.log || grep -q '^BENCH FAIL' $(HANDOVER_WORK)/run.log; then \
-	  echo "FAIL $$words on the patched RTL: exit $$status"; \
+	  echo "FAIL $$words on the RTL: exit $$status"; \
 	  grep -m 5 '^BENCH FAIL' $(HANDOVER_WORK)/run.log || tail -5 $(HANDOVER_WORK)/run.log; \
 	  exit 1; \
 	fi; \
 	pairs=$$(grep -cE '^BENCH NOTE handover store [01] pair [0-2]: .*, row 1 with right quality 0 [1-9][0-9]* times' $(HANDOVER_WORK)/run.log || true); \
 	test $$pairs -eq $(HANDOVER_PAIRS) \
 	  || { echo "FAIL $$words: the separating case reached $$pairs of $(HANDOVER_PAIRS) pairs and stores"; exit 1; }; \
-	echo "PASS $$words on the patched RTL: separating case at $$pairs of $(HANDOVER_PAIRS) pairs and stores"
+	echo "PASS $$words on the RTL: separating case at $$pairs of $(HANDOVER_PAIRS) pairs and stores"
 
 # ============================================================================
-# Release 1.0.1's RTL
+# Comparison by quality alone
 # ============================================================================
 
-# The same run must fail at each pair on both stores with the separating
-# message, and at no other row of the rule
-handover-case-fails: eco-sources views
+# With release 1.0.1's comparison patched into a copy of the RTL, the same
+# run must fail at each pair on both stores with the separating message,
+# and at no other row of the rule
+handover-case-fails: views
 	rm -rf $(HANDOVER_FAILS_WORK)
-	$(call handover_list,$(HANDOVER_FAILS_WORK)/files.f,$(HANDOVER_RELEASE))
-	grep -q '^rtl/sap_handover.sv$$' $(HANDOVER_FAILS_WORK)/files.f
-	! grep -q '^$(ECO_SOURCES)/rtl/' $(HANDOVER_FAILS_WORK)/files.f
+	mkdir -p $(HANDOVER_FAILS_WORK)/source
+	cp -r rtl $(HANDOVER_FAILS_WORK)/source/
+	patch -d $(HANDOVER_FAILS_WORK)/source -p1 --quiet < $(HANDOVER_FAULT)
+	! cmp -s rtl/sap_handover.sv $(HANDOVER_FAILS_WORK)/source/rtl/sap_handover.sv
+	$(call handover_list,$(HANDOVER_FAILS_WORK)/files.f,$(HANDOVER_FAILS_WORK)/source)
+	grep -q '^$(HANDOVER_FAILS_WORK)/source/rtl/sap_handover.sv$$' $(HANDOVER_FAILS_WORK)/files.f
+	! grep -q '^rtl/' $(HANDOVER_FAILS_WORK)/files.f
 	words=$$($(handover_run)); \
 	status=0; $(call sim_cmd,$(HANDOVER_FAILS_WORK)/files.f $$words +max_errors=100,sap_top_tb,$(SIM_SEED),$(HANDOVER_FAILS_WORK)/run.log) || status=$$?; \
-	test $$status -ne 0 || { echo "FAIL release 1.0.1's RTL passed $$words"; exit 1; }; \
-	echo "PASS $$words on release 1.0.1's RTL: fails with exit $$status"
+	test $$status -ne 0 || { echo "FAIL the comparison by quality alone passed $$words"; exit 1; }; \
+	echo "PASS $$words with the comparison by quality alone: fails with exit $$status"
 	grep -E '$(HANDOVER_MISSED)' $(HANDOVER_FAILS_WORK)/run.log
 	test $$(grep -E '$(HANDOVER_MISSED)' $(HANDOVER_FAILS_WORK)/run.log | grep -oE 'store [01] pair [0-2]' | sort -u | wc -l) -eq $(HANDOVER_PAIRS)
 	! grep '^BENCH FAIL handover' $(HANDOVER_FAILS_WORK)/run.log | grep -v -E '$(HANDOVER_MISSED)'

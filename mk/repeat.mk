@@ -8,9 +8,9 @@ COMPARE_MANIFEST := python3 scripts/compare_manifests.py
 
 # The last release's manifest, the files that must have its bytes, and the
 # reason for each file that may differ from it
-HANDOFF_BASELINE  := $(HANDOFF_RECORD)/manifest-1.0.1.txt
-HANDOFF_UNCHANGED := --same sap_sector.gds --same sap_sector.lef --same sap_sector.v
-HANDOFF_CHANGES   := $(HANDOFF_RECORD)/changes-1.1.txt
+HANDOFF_BASELINE  := $(HANDOFF_RECORD)/manifest-1.1.txt
+HANDOFF_UNCHANGED :=
+HANDOFF_CHANGES   := $(HANDOFF_RECORD)/changes-2.0.txt
 
 .PHONY: handoff-repeat handoff-compare handoff-compare-fails
 
@@ -23,8 +23,8 @@ handoff-repeat:
 	  || { tail -20 $(BUILD)/handoff_repeat.log; exit 1; }
 	$(COMPARE_MANIFEST) $(HANDOFF)/MANIFEST $(HANDOFF_REPEAT)/MANIFEST | tee $(HANDOFF_REPEAT)/compare.txt
 
-# The partition's layout and netlist must keep the last release's bytes,
-# and every other file that differs must have its reason in the table
+# Files that must keep the last release's bytes are named with --same, and
+# every other file that differs must have its reason in the table
 handoff-compare:
 	test -f $(HANDOFF)/MANIFEST || { echo "FAIL no $(HANDOFF)/MANIFEST; run make handoff first"; exit 1; }
 	$(COMPARE_MANIFEST) $(HANDOFF_BASELINE) $(HANDOFF)/MANIFEST $(HANDOFF_UNCHANGED) --reasons $(HANDOFF_CHANGES) \

@@ -332,6 +332,7 @@ module sap_top (
     .write_valid   (write_valid),
     .write_store   (write_store),
     .write_addr    (write_addr),
+    .write_fit     (write_data[51]),
     .write_quality (write_data[31:16]),
     .lower_left    (lower_left)
   );

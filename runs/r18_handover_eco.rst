@@ -148,8 +148,9 @@ Chain Release 1.0.1 Release 1.1
 Picture
 =======
 
-doc/figures/sap_top_eco_region.png shows the ECO's 315 cells in green among
-the top's logic around the handover registers (``make eco-picture``).
+The picture of the ECO's 315 cells in green among
+the top's logic around the handover registers (``make eco-picture``) is
+in the tree of release 1.1 (commit 9d7a71d), doc/figures/sap_top_eco_region.png.
 
 What failed on the way
 ======================

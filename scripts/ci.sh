@@ -83,14 +83,9 @@ collect() {
   fi
 }
 
-# The released top's RTL and bench are locked, so only its lock and design
-# are checked; its function runs on the ECO's patched copy
-check design_sap_top     verdict "$OUT/design_sap_top.txt" signoff/sap_top.toml --only lock,design -j "$THREADS" --out "$OUT/signoff_sap_top"
-check eco_sources        make eco-sources
-
 rm -f "$OUT"/*.status
-background function_sap_top_eco verdict "$OUT/function_sap_top_eco.txt" signoff/sap_top_eco.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_top_eco"
-background function_sap_sector  verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
+background function_sap_top    verdict "$OUT/function_sap_top.txt" signoff/sap_top.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_top"
+background function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sap_sector.toml --only lock,design,bench,coverage,mutants -j "$THREADS" --out "$OUT/signoff_sap_sector"
 
 # Partition flow through global placement, equivalence and own checks
 check flow_sap_sector     make ci-flow BLOCK=sap_sector THREADS="$THREADS"
@@ -140,12 +135,12 @@ check scan_chains_bad     make handoff-chains-fails
 check handoff_sdc_bad     make handoff-sdc-fails THREADS="$THREADS"
 check manifest_bad        make handoff-compare-fails
 
-# The handover case that separates release 1.1's rule from 1.0.1's: the
-# patched bench passes on the patched RTL and fails on the released one
+# The handover case passes on the RTL and fails on the comparison by
+# quality alone, which release 1.0.1 made
 check handover_case      make handover-case handover-case-fails THREADS="$THREADS"
 
 wait
-collect function_sap_top_eco
+collect function_sap_top
 collect function_sap_sector
 
 echo

@@ -34,9 +34,9 @@ uncertainty_ns = [0.05, 0.35]
 figure = "bench_snapshot_cycles"
 max    = 2560
 
-# Outline at 53% starting utilization, derived at RTL freeze as
-# 1,286.88 x 1,704.78 um; the figure is the layout's bounding box
+# Outline at 53% starting utilization of the frozen RTL. It may not grow
+# past the 2,201,172 um2 of release 1.1 (1,288.32 x 1,708.56 um); the
+# figure is the layout's bounding box
 [[goal]]
 figure = "die_area_um2"
-min    = 2180000
-max    = 2210000
+max    = 2201200

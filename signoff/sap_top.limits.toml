@@ -86,10 +86,9 @@ load_ff = 10.0
 figure = "bench_snapshot_cycles"
 max    = 2560
 
-# Outline at 2:1 around four partitions, channels, corridor and keep-out,
-# derived at RTL freeze as 5,412.96 x 2,706.48 um; the figure is the
-# layout's bounding box
+# Outline at 2:1 around four partitions, channels, corridor and keep-out.
+# It may not grow past the 14,814,213 um2 of release 1.1 (5,443.20 x
+# 2,721.60 um); the figure is the layout's bounding box
 [[goal]]
 figure = "die_area_um2"
-min    = 14700000
-max    = 14880000
+max    = 14814300

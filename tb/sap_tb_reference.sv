@@ -197,6 +197,41 @@ package sap_tb_reference;
   endfunction
 
   // ==========================================================================
+  // Handover rule
+  // ==========================================================================
+
+  // Row of the rule that a pair of edge soundings falls under, by fit_ok first
+  function automatic int handover_row(word_t left, word_t right);
+    if (!left[51] && right[51])
+      return 1;
+    if (left[51] && !right[51])
+      return 2;
+    if (!left[51])
+      return 3;
+    if (left[31:16] != right[31:16])
+      return 4;
+    return 5;
+  endfunction
+
+  function automatic bit handover_to_left(word_t left, word_t right);
+    case (handover_row(left, right))
+      1:       return 1'b1;
+      4:       return left[31:16] < right[31:16];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  function automatic string handover_rule(int row);
+    case (row)
+      1:       return "left failed or without detection, right fitted";
+      2:       return "left fitted, right failed or without detection";
+      3:       return "both failed or without detection";
+      4:       return "both fitted, unequal quality";
+      default: return "both fitted, equal quality";
+    endcase
+  endfunction
+
+  // ==========================================================================
   // Sector partition
   // ==========================================================================
 
@@ -459,6 +494,8 @@ package sap_tb_reference;
     int     truncated;
     int     fitted;
     int     handovers;
+    int     handover_rows [2][SECTORS-1][1:5];
+    int     handover_zero [2][SECTORS-1];
     int     expected_ping [$];
     word_t  expected_words [$];
     bit     keep_history;
@@ -471,6 +508,10 @@ package sap_tb_reference;
       truncated = 0;
       fitted    = 0;
       handovers = 0;
+      foreach (handover_rows[p, s, row])
+        handover_rows[p][s][row] = 0;
+      foreach (handover_zero[p, s])
+        handover_zero[p][s] = 0;
       reset();
     endfunction
 
@@ -542,7 +583,7 @@ package sap_tb_reference;
         for (int s = 0; s < SECTORS - 1; s++) begin
           low  = s * BEAMS + BEAMS - 1;
           high = (s + 1) * BEAMS;
-          if (words[low][31:16] < words[high][31:16])
+          if (handover_to_left(words[low], words[high]))
             words[low][50] = 1'b1;
           else
             words[high][50] = 1'b1;
@@ -580,6 +621,7 @@ package sap_tb_reference;
         fail($sformatf("stream carries ping number %0d, which the scoreboard does not expect", ping_field));
         return;
       end
+      check_handover(words, expected_ping[0], ping_field % 2);
       mismatches = 0;
       for (int i = 0; i < PING_WORDS; i++) begin
         if (words[i] !== expected_words[i]) begin
@@ -603,6 +645,51 @@ package sap_tb_reference;
       for (int i = 0; i < PING_WORDS; i++)
         void'(expected_words.pop_front());
       streamed++;
+    endfunction
+
+    function string edge_beam(int sector, int beam);
+      return $sformatf("sector %0d beam %0d", sector, beam);
+    endfunction
+
+    // Flags of the three pairs of a streamed ping against the scoreboard's
+    function void check_handover(word_t words [$], int ping, int store);
+      int    low;
+      int    high;
+      int    row;
+      bit    to_left;
+      string flagged;
+      for (int s = 0; s < SECTORS - 1; s++) begin
+        low     = s * BEAMS + BEAMS - 1;
+        high    = (s + 1) * BEAMS;
+        row     = handover_row(expected_words[low], expected_words[high]);
+        to_left = expected_words[low][50];
+        handover_rows[store][s][row]++;
+        if (row == 1 && expected_words[high][31:16] == 16'd0)
+          handover_zero[store][s]++;
+        if (words[low][50] === to_left && words[high][50] === !to_left)
+          continue;
+        if (words[low][50] === 1'b1 && words[high][50] === 1'b1)
+          flagged = "both beams";
+        else if (words[low][50] === 1'b1)
+          flagged = edge_beam(s, BEAMS - 1);
+        else if (words[high][50] === 1'b1)
+          flagged = edge_beam(s + 1, 0);
+        else
+          flagged = "neither beam";
+        fail($sformatf("handover: ping %0d store %0d pair %0d (%s, %s), row %0d (%s), left fit %0d q %0d, right fit %0d q %0d: flag on %s, expected on %s",
+                       ping, store, s, edge_beam(s, BEAMS - 1), edge_beam(s + 1, 0), row, handover_rule(row),
+                       expected_words[low][51], expected_words[low][31:16],
+                       expected_words[high][51], expected_words[high][31:16],
+                       flagged, to_left ? edge_beam(s, BEAMS - 1) : edge_beam(s + 1, 0)));
+      end
+    endfunction
+
+    function void report_handover();
+      for (int p = 0; p < 2; p++)
+        for (int s = 0; s < SECTORS - 1; s++)
+          $display("BENCH NOTE handover store %0d pair %0d: rows 1 2 3 4 5 checked %0d %0d %0d %0d %0d times, row 1 with right quality 0 %0d times",
+                   p, s, handover_rows[p][s][1], handover_rows[p][s][2], handover_rows[p][s][3],
+                   handover_rows[p][s][4], handover_rows[p][s][5], handover_zero[p][s]);
     endfunction
 
   endclass

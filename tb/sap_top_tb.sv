@@ -145,6 +145,7 @@ module sap_top_tb;
     real level;
     real crossing;
     real slope;
+    real bend;
   } echo_t;
 
   echo_t echoes [$];
@@ -155,6 +156,12 @@ module sap_top_tb;
 
   function automatic void add_echo(int sector, int ping, real step, int onset, int length,
                                    real level, real crossing, real slope);
+    add_bent_echo(sector, ping, step, onset, length, level, crossing, slope, 0.0);
+  endfunction
+
+  // The phase difference between the halves gains bend * (snapshot - crossing)^2
+  function automatic void add_bent_echo(int sector, int ping, real step, int onset, int length,
+                                        real level, real crossing, real slope, real bend);
     echo_t echo;
     echo.sector   = sector;
     echo.ping     = ping;
@@ -164,6 +171,7 @@ module sap_top_tb;
     echo.level    = level;
     echo.crossing = crossing;
     echo.slope    = slope;
+    echo.bend     = bend;
     echoes.push_back(echo);
   endfunction
 
@@ -206,6 +214,7 @@ module sap_top_tb;
     real b_im;
     real offset;
     real envelope;
+    real lag;
     real delta;
     real phase;
     snapshot = index / ELEMENTS;
@@ -221,7 +230,8 @@ module sap_top_tb;
         continue;
       offset   = (real'(snapshot - echoes[e].onset) + 0.5) / real'(echoes[e].length) - 0.5;
       envelope = echoes[e].level * (1.0 - 0.3 * offset * offset);
-      delta    = echoes[e].slope * (real'(snapshot) - echoes[e].crossing);
+      lag      = real'(snapshot) - echoes[e].crossing;
+      delta    = echoes[e].slope * lag + echoes[e].bend * lag * lag;
       phase    = real'(element) * echoes[e].step / 65536.0 + 0.0917 * real'(snapshot) + 0.31 * real'(e);
       a_re     = a_re + envelope * $cos(TURN * (phase + delta / 2.0));
       a_im     = a_im + envelope * $sin(TURN * (phase + delta / 2.0));
@@ -860,6 +870,8 @@ module sap_top_tb;
 
   task automatic finish_pass();
     core_cycles(4);
+    check_handover_scenes();
+    board.report_handover();
     $display("BENCH NOTE soundings checked: %0d detected, %0d truncated, %0d fits, %0d handover flags",
              board.detected, board.truncated, board.fitted, board.handovers);
     if (board.errors > 0) begin
@@ -893,6 +905,100 @@ module sap_top_tb;
     push_strobe(sector, width, 1'b1);
     push_idle(sector, lead);
     push_beats(sector, snapshots * ELEMENTS + extra, gap);
+  endfunction
+
+  // ==========================================================================
+  // Handover scenes
+  // ==========================================================================
+
+  localparam int EDGE_QUIET     = 0;
+  localparam int EDGE_FAILED    = 1;
+  localparam int EDGE_FIT_ZERO  = 2;
+  localparam int EDGE_FIT_SHORT = 3;
+  localparam int EDGE_FIT       = 4;
+
+  typedef struct {
+    int ping;
+    int pair;
+    int left;
+    int right;
+  } handover_scene_t;
+
+  handover_scene_t handover_scenes [$];
+
+  // A gate of one snapshot fails its fit and one of two has quality 4096
+  // exactly. A bend of 0.07 turn gives the three samples of the last kind a
+  // second difference of 0.14 turn (9,175), more than 3 x 2048, while their
+  // crossing stays inside the gate, so that a good fit reports quality 0.
+  function automatic void add_edge_echo(int sector, int ping, real beam, int kind, int onset);
+    real step;
+    step = beam_step(beam);
+    case (kind)
+      EDGE_FAILED:    add_echo(sector, ping, step, onset, 1, 5500.0, real'(onset) + 0.5, 0.05);
+      EDGE_FIT_ZERO:  add_bent_echo(sector, ping, step, onset, 3, 5500.0, real'(onset) + 1.0, 0.05, 0.07);
+      EDGE_FIT_SHORT: add_echo(sector, ping, step, onset, 2, 5500.0, real'(onset) + 0.5, 0.05);
+      EDGE_FIT:       add_echo(sector, ping, step, onset, 3, 5500.0, real'(onset) + 1.0, 0.05);
+      default: ;
+    endcase
+  endfunction
+
+  // Each echo is aimed 1.1 beams inside its edge beam, which keeps the other
+  // edge beam of the sector, 2.1 beams away, well below DET_OFF. Pair 1 starts
+  // three snapshots later than pairs 0 and 2, so that the two edge beams of
+  // sectors 1 and 2 never carry echoes at once.
+  function automatic void add_handover(int ping, int pair, int left, int right, int onset);
+    handover_scene_t scene;
+    int              start;
+    start = (pair == 1) ? onset + 3 : onset;
+    add_edge_echo(pair, ping, real'(BEAMS) - 2.1, left, start);
+    add_edge_echo(pair + 1, ping, 1.1, right, start);
+    scene.ping  = ping;
+    scene.pair  = pair;
+    scene.left  = left;
+    scene.right = right;
+    handover_scenes.push_back(scene);
+    board.keep_history = 1;
+  endfunction
+
+  function automatic string edge_kind(int kind);
+    case (kind)
+      EDGE_QUIET:     return "no detection";
+      EDGE_FAILED:    return "a failed fit of one sample";
+      EDGE_FIT_ZERO:  return "a fit of quality 0";
+      EDGE_FIT_SHORT: return "a fit of two samples";
+      default:        return "a fit of three samples";
+    endcase
+  endfunction
+
+  function automatic bit edge_holds(word_t word, int kind);
+    case (kind)
+      EDGE_QUIET:     return !word[53];
+      EDGE_FAILED:    return word[53] && !word[51] && word[4:0] == 5'd1;
+      EDGE_FIT_ZERO:  return word[51] && word[31:16] == 16'd0;
+      EDGE_FIT_SHORT: return word[51] && word[4:0] == 5'd2 && word[31:16] == 16'd4096;
+      default:        return word[51] && word[4:0] == 5'd3 && word[31:16] > 16'd4096;
+    endcase
+  endfunction
+
+  // The scoreboard's soundings must hold what each scene intends, or the
+  // pair would test another row of the rule than the one it was built for
+  function automatic void check_handover_scenes();
+    int    base;
+    word_t left;
+    word_t right;
+    foreach (handover_scenes[i]) begin
+      base = handover_scenes[i].ping * PING_WORDS + handover_scenes[i].pair * BEAMS;
+      if (base + BEAMS >= board.history.size()) begin
+        fail($sformatf("handover scene: ping %0d was never closed", handover_scenes[i].ping));
+        continue;
+      end
+      left  = board.history[base + BEAMS - 1];
+      right = board.history[base + BEAMS];
+      if (!edge_holds(left, handover_scenes[i].left) || !edge_holds(right, handover_scenes[i].right))
+        fail($sformatf("handover scene of ping %0d pair %0d: intended %s beside %s, the scoreboard gives\n  %s\n  %s",
+                       handover_scenes[i].ping, handover_scenes[i].pair, edge_kind(handover_scenes[i].left),
+                       edge_kind(handover_scenes[i].right), describe(left), describe(right)));
+    end
   endfunction
 
   // ==========================================================================
@@ -1103,6 +1209,21 @@ module sap_top_tb;
         add_bottom(s, p, real'((9 + 13 * s + 5 * p) % 58) + 2.4, 2, 3 + (s + p) % 4, 6500.0);
         add_echo(s, p, beam_step(real'((33 + 7 * s + 9 * p) % 60) + 0.7), 3, 4, 5000.0, 4.9, 0.07);
       end
+
+    // Handover: a fit of quality 0 beside no good fit at every pair on
+    // both stores, then the rows between two good fits or with the right failed
+    add_handover(0, 0, EDGE_QUIET, EDGE_FIT_ZERO, 2);
+    add_handover(0, 1, EDGE_FAILED, EDGE_FIT_ZERO, 2);
+    add_handover(0, 2, EDGE_QUIET, EDGE_FIT_ZERO, 2);
+    add_handover(1, 0, EDGE_FAILED, EDGE_FIT_ZERO, 2);
+    add_handover(1, 1, EDGE_QUIET, EDGE_FIT_ZERO, 2);
+    add_handover(1, 2, EDGE_FAILED, EDGE_FIT_ZERO, 2);
+    add_handover(2, 0, EDGE_FIT, EDGE_QUIET, 2);
+    add_handover(2, 1, EDGE_FIT_SHORT, EDGE_FIT, 2);
+    add_handover(2, 2, EDGE_FIT_SHORT, EDGE_FIT_SHORT, 2);
+    add_handover(3, 0, EDGE_FIT_ZERO, EDGE_FAILED, 2);
+    add_handover(3, 1, EDGE_FIT, EDGE_FIT_SHORT, 2);
+    add_handover(3, 2, EDGE_FIT_ZERO, EDGE_FIT_ZERO, 2);
     configure();
     enable_strobes();
 
@@ -1152,6 +1273,18 @@ module sap_top_tb;
       add_bottom(s, 3, real'(10 + 14 * s) + 0.5, 3, 4, 6000.0);
       add_bottom(s, 4, real'(17 + 9 * s) + 0.2, 2, 5, 6000.0);
     end
+
+    // Handover between good fits and beside a failed right beam; pings 1
+    // and 2 keep every edge beam without detection
+    add_handover(0, 0, EDGE_FIT, EDGE_FIT_SHORT, 2);
+    add_handover(0, 1, EDGE_FIT_ZERO, EDGE_FIT_ZERO, 2);
+    add_handover(0, 2, EDGE_FIT_ZERO, EDGE_FAILED, 2);
+    add_handover(3, 0, EDGE_FIT_SHORT, EDGE_FIT_SHORT, 2);
+    add_handover(3, 1, EDGE_FIT, EDGE_QUIET, 2);
+    add_handover(3, 2, EDGE_FIT_SHORT, EDGE_FIT, 2);
+    add_handover(4, 0, EDGE_FIT_SHORT, EDGE_FIT_SHORT, 2);
+    add_handover(4, 1, EDGE_FIT_SHORT, EDGE_QUIET, 2);
+    add_handover(4, 2, EDGE_FIT_ZERO, EDGE_FIT, 2);
     configure();
     enable_strobes();
 
@@ -1176,6 +1309,9 @@ module sap_top_tb;
       add_bottom(s, 5, real'(21 + 11 * s) + 0.3, 251, 9, 6000.0);
       add_bottom(s, 5, real'(44 + 5 * s) + 0.6, 240, 6, 6000.0);
     end
+    add_handover(5, 0, EDGE_FIT, EDGE_FIT_ZERO, 100);
+    add_handover(5, 1, EDGE_FIT_SHORT, EDGE_FIT_SHORT, 100);
+    add_handover(5, 2, EDGE_FIT_SHORT, EDGE_FAILED, 100);
     for (int s = 0; s < SECTORS; s++) begin
       push_ping(s, 258, 0, 0, 0, 1);
       push_wait(s);
@@ -1394,6 +1530,15 @@ module sap_top_tb;
     for (int p = 0; p < 4; p++)
       for (int s = 0; s < SECTORS; s++)
         add_bottom(s, p, real'((7 + 15 * s + 11 * p) % 60) + 1.6, 2 + p % 2, 4, 6000.0);
+
+    // Handover with the left beam failed or without detection
+    add_handover(0, 0, EDGE_FAILED, EDGE_FIT, 2);
+    add_handover(0, 1, EDGE_FAILED, EDGE_FAILED, 2);
+    add_handover(0, 2, EDGE_QUIET, EDGE_FIT_SHORT, 2);
+    add_handover(1, 0, EDGE_QUIET, EDGE_FIT, 2);
+    add_handover(1, 1, EDGE_QUIET, EDGE_FAILED, 2);
+    add_handover(1, 2, EDGE_FAILED, EDGE_FIT_SHORT, 2);
+    add_handover(2, 1, EDGE_FAILED, EDGE_QUIET, 2);
     configure();
     reg_read_word(sector_address(0, SEC_ID), sector_id);
     fill_spares();

@@ -21,15 +21,18 @@ macros, partitions, channels, corridor and keep-out labelled, are in
 
 ## Status
 
-Release 1.1 is **signed off**. A fresh clone of the release commit `9d7a71d`
-(VERSION 1.1) with an empty build folder ran `make signoff RELEASE=1
-THREADS=9` (run 19 in runs/): it rebuilt the partition and release 1.0.1's
-top and held them to that release's manifest, made the handover ECO on the
-top, and `sap_sector` and `sap_top_eco` each ended SIGNOFF PASS at the
-release bars, with the record check and nothing pending, and every own check
-passed on the partition and the ECO'd top, in 242 minutes. The partition's
-layout has the bytes of runs 15 to 17, so rows marked run 15 stand for it;
-the top's figures below are the ECO'd top's, from run 19.
+The last release, 1.1, is **signed off**. A fresh clone of its release commit
+`9d7a71d` (VERSION 1.1) with an empty build folder ran `make signoff
+RELEASE=1 THREADS=9` (run 19 in runs/): `sap_sector` and `sap_top_eco` each
+ended SIGNOFF PASS at the release bars, with the record check and nothing
+pending, and every own check passed, in 242 minutes. The table below gives
+that release's figures. The partition's layout has the bytes of runs 15 to
+17, so rows marked run 15 stand for it; the top's figures are the ECO'd
+top's, from run 19.
+
+The main branch is working towards release 2.0, which recovers standard-cell
+area in the partition and lays the top out again around four smaller
+partitions (section Release 2.0 below). Nothing of it is signed off yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,6 +67,29 @@ the top's figures below are the ECO'd top's, from run 19.
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 | flow's extraction | the partition's timing views for the top and the flat timing take the router's extraction, which gives the partition's worst setup path 1.291 ns where the sign-off's gives 1.361 ns; they steer the top's layout, which this release keeps, so they are left as they are (the hand-off's SPEF and views come from the sign-off's extractor) |
 
+## Release 2.0 (in work)
+
+Release 2.0 cuts the partition's routed standard-cell area by at least 15%
+(at most 569,400 um2 against 669,915 um2) without changing what is seen at
+any port, shrinks the partition's outline at the same 53% starting
+utilization, and lays out the top again around the four smaller partitions.
+Because outlines and pin positions change, the chip must floorplan again.
+
+The handover rule of release 1.1 is now in the sources: rtl/, tb/ and the
+model hold it, the top is built from that RTL with its own configuration
+signoff/sap_top.toml, and the ECO stage and its patches have left the tree.
+The locked bench is release 1.1's. `make handover-case` passes on the RTL,
+and `make handover-case-fails` applies a fault patch
+(tests/cases/handover_quality_only.patch) that restores release 1.0.1's
+comparison by quality alone and must fail at each of the six pairs and
+stores. Both run in CI.
+
+Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
+makes the ECO). Its sign-off compares the project with the locked files of
+that release, which differ from release 2.0's (the locked bench, the
+die-area goals and the ECO's limits), so `signoff lock` and `make signoff`
+of that commit fail against the locked files of release 2.0.
+
 ## Release 1.1
 
 Release 1.1 corrects the top's handover rule. Each overlapping pair of edge
@@ -73,26 +99,12 @@ fit no longer takes the handover flag from a good fit of quality 0
 (interface specification, section Sounding word). Ports, register map,
 sounding word layout, stream timing and throughput are as in release 1.0.1.
 
-The change is a functional ECO on release 1.0.1's routed top (run 18).
-rtl/, tb/ and the model keep release 1.0.1's bytes and are locked; the RTL,
-bench and model changes are patches in eco/, which `make eco-sources`
-applies to a copy under build/sap_top_eco/src. `make eco-top` rebuilds the
-released top, holds its GDS and the partition's GDS and LEF to release
-1.0.1's manifest (doc/handoff/manifest-1.0.1.txt, at THREADS=9), synthesizes
-the patched RTL, and brings the changed registers' cones into the routed
-database by the scripts in flow/sap_top_eco/: 283 cells removed, 315 added
-(12 fit_ok registers, 301 cone cells, 2 fanout buffers), no start cell moved,
-852 nets rerouted. The partitions' views keep their bytes. The sign-off
-configuration of the ECO'd top is signoff/sap_top_eco.toml, with the same
-limits as the top, a frozen table against the released top and the ECO's
-own goals. The own checks and the hand-off read the ECO'd top, and
-`make handoff-compare` lists every file that differs from release 1.0.1 with
-its reason (doc/handoff/changes-1.1.txt).
-
-![ECO cells near the handover registers](doc/figures/sap_top_eco_region.png)
-
-The ECO's 315 cells in green among the top's logic around the handover
-registers, from the ECO'd top of run 18 (`make eco-picture`).
+The change was a functional ECO on release 1.0.1's routed top (run 18):
+283 cells removed, 315 added (12 fit_ok registers, 301 cone cells, 2 fanout
+buffers), no start cell moved, 852 nets rerouted, the partitions' views
+unchanged. Its RTL, bench and model changes were patches applied to a copy
+of the locked sources, and the ECO'd top had its own sign-off configuration
+with a frozen table against the released top.
 
 Release 1.1 is commit `9d7a71d`, which sets VERSION to 1.1. A fresh clone
 of it with an empty build folder ran `make signoff RELEASE=1 THREADS=9`
@@ -103,8 +115,8 @@ check: 315 cells added, 283 removed, none resized or moved, 852 nets
 rerouted; its DRC with the kit's extra rules), and every own check passed on
 the ECO'd top, in 242 minutes. `make handoff-compare` found the partition's
 16 hand-off files equal to release 1.0.1's and each of the top's 16 files
-different with its reason. Open at this release are the items of the table
-above, as at release 1.0.1.
+different with its reason. Its manifest is kept as
+doc/handoff/manifest-1.1.txt.
 
 ## Release 1.0.1
 
@@ -168,55 +180,40 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the model's self-check and the golden vectors, the lock and design
-checks of the released top's configuration (its RTL and bench are locked, so
-its function is not run again), the ECO's patched sources (`make eco-sources`),
+It runs the model's self-check and the golden vectors,
 `signoff run --only lock,design,bench,coverage,mutants` on the partition and
-on the ECO's configuration `sap_top_eco` beside the flow checks, the
-partition's flow through placement with the floorplan check and the
-equivalence proof, the top's placement, the withdrawn-shape count, the scan
-shift and four-state simulations, the series read latency and the memory
-enables over every bench run, the failing cases of the strict antenna check,
-the read latency and read stages, the memory enables, the GDS count, the
-chain tracing, the hand-off constraints and the manifest comparison,
-`signoff run --early` on both levels, and the handover case that separates
-release 1.1's rule from 1.0.1's (`make handover-case`, which passes on the
-patched RTL, and `make handover-case-fails`, which fails on the released
-RTL), and ends with a count of passed and failed checks. On a clean clone of
-commit `1fd6b2c` with an empty HOME and unbuffered Python output it passed 26
-of 26 in about 1,300 s, on a machine that was running other jobs.
+on the top beside the flow checks, the partition's flow through placement
+with the floorplan check and the equivalence proof, the top's placement, the
+withdrawn-shape count, the scan shift and four-state simulations, the series
+read latency and the memory enables over every bench run, the failing cases
+of the strict antenna check, the read latency and read stages, the memory
+enables, the GDS count, the chain tracing, the hand-off constraints and the
+manifest comparison, `signoff run --early` on both levels, and the handover
+case (`make handover-case handover-case-fails`), and ends with a count of
+passed and failed checks.
 
 Which check runs where: CI runs the function checks of both configurations
-and the flow up to placement; the layouts, the ECO, the whole sign-off of
-each level and the own checks on the routed levels run only in
-`make signoff`.
+and the flow up to placement; the layouts, the whole sign-off of each level
+and the own checks on the routed levels run only in `make signoff`.
 
 `make BLOCK=sap_sector final` builds the partition to GDS, `make abstract`
-its views for the top, and `make BLOCK=sap_top final` the released top.
-`make eco-top` builds the released top, holds its GDS and the partition's
-GDS and LEF to release 1.0.1's manifest (`make eco-base-check`, at
-THREADS=9), applies the patches in eco/ to a copy of the sources
-(`make eco-sources`), synthesizes it and makes the ECO on the routed top;
-its result is under build/sap_top_eco. `make signoff` rebuilds every level
-from the checkout, the ECO included, runs the sign-off of `sap_sector` and
-of `sap_top_eco` and then `make own-checks` on the partition and the ECO'd
-top (flat timing, scan shift, four-state run, strict antenna
-check, withdrawn shape in the GDS, series read latency and stage slack,
-memory enables, cells by unit, figures, sign-off excerpts, and the hand-off
-views with their constraint check, repeat and comparison, each with its
-failing case). `make signoff RELEASE=1` runs the sign-off at the release bars, and
-`make signoff-base` repeats the released top's own sign-off.
+its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
+rebuilds every level from the checkout, runs the sign-off of `sap_sector`
+and of `sap_top` and then `make own-checks` on both levels (flat timing,
+scan shift, four-state run, strict antenna check, withdrawn shape in the
+GDS, series read latency and stage slack, memory enables, cells by unit,
+figures, sign-off excerpts, and the hand-off views with their constraint
+check, repeat and comparison, each with its failing case).
+`make signoff RELEASE=1` runs the sign-off at the release bars.
 `make handoff` writes the hand-off views under build/handoff/ and checks
 their constraints against the project's (`make handoff-sdc-check`),
 `make handoff-repeat` builds them a second time from the same databases and
-compares every file, `make handoff-compare` holds every file to release 1.0.1's
-manifest and fails on a file that differs without a reason in
-doc/handoff/changes-1.1.txt, and `make handoff-record` copies the
-manifest and chain tables into doc/handoff/.
+compares every file, `make handoff-compare` holds every file to release
+1.1's manifest and fails on a file that differs without a reason in
+doc/handoff/changes-2.0.txt, and `make handoff-record` copies the manifest
+and chain tables into doc/handoff/.
 `make pictures` writes the layout pictures in doc/figures/, also at 2,000
-pixels with the macros labelled. `make eco-picture` draws the ECO'd top with the
-ECO's cells marked (doc/figures/sap_top_eco.png and
-doc/figures/sap_top_eco_region.png). Both levels' GDS are written without time
+pixels with the macros labelled. Both levels' GDS are written without time
 stamps, so a rebuild from the same database gives the same file.
 
 ## Documents
