@@ -118,12 +118,15 @@ $(RESULTS)/1_synth.v: $(STAMPS)/synth
 	$(call sdc_match_cmd,$(LOGS)/1_synth.log)
 	python3 scripts/withdrawn_count.py $@ | tee $(REPORTS)/1_synth.withdrawn.txt
 
-# Cells by unit, from a hierarchical run beside the flat one
+# Cells and area by unit, from a hierarchical run beside the flat one. The
+# flat netlist is read as it stands, since a rule for it would start a
+# synthesis, and a missing one fails.
 SIZE_EXPAND := --expand sap_zpc_search
 size-units: $(VIEWS)/views.txt
 	mkdir -p $(REPORTS) $(LOGS)
 	$(call synth_units_cmd,$(REPORTS)/1_synth.units_raw.txt,$(LOGS)/1_synth.units.log)
-	python3 scripts/size_units.py $(REPORTS)/1_synth.units_raw.txt --top $(TOP) $(SIZE_EXPAND) | tee $(REPORTS)/1_synth.units.txt
+	python3 scripts/size_units.py $(REPORTS)/1_synth.units_raw.txt --top $(TOP) $(SIZE_EXPAND) \
+	  --lef $(CELL_LEF) --flat $(RESULTS)/1_synth.v | tee $(REPORTS)/1_synth.units.txt
 
 $(STAMPS)/synth: $(VIEWS)/views.txt FORCE
 	$(call stamp,$@,$(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(VIEWS)/views.txt,$(TOP) $(TOOL_VERSIONS))
@@ -324,3 +327,4 @@ include flow/sap_top/rules.mk
 include mk/enables.mk
 include mk/repeat.mk
 include mk/handover.mk
+include mk/area.mk
