@@ -13,7 +13,7 @@ flow are those of release 1.1 (9d7a71d), with ``build/`` linked to an empty
 folder. ``make final BLOCK=sap_sector THREADS=9`` took 3 minutes 8 s, and
 its GDS has the SHA-256 of release 1.0.1's manifest (``e381fb19...``), so
 the layout is that of runs 15 to 19. The tables below were written by the
-scripts of commit a43795c from that build.
+scripts of commit 7bbe8d5 from that build.
 
 .. code-block:: text
 
