@@ -71,15 +71,18 @@ source $platform/setRC.tcl
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-# Routed wires are extracted as in sign-off, at the RC of the corner
+# Routed wires take the final DEF's parasitics from the sign-off's
+# extractor, scaled to the RC of the corner
 if {$routed} {
-  set rc   [dict get {slow max typ nom fast min} $corner]
-  set spef $output.$rc.spef
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $spef.raw
-  write_scaled_spef $spef.raw $spef [dict get $rc_scales $rc]
-  read_spef $spef
-  file delete $spef.raw $spef
+  set spef $::env(ABSTRACT_SPEF)
+  if {$spef eq "" || ![file exists $spef]} {
+    error "abstract: a routed view needs the parasitics of the final DEF, and none were given for [file tail $source]"
+  }
+  set rc     [dict get {slow max typ nom fast min} $corner]
+  set scaled $output.$rc.spef
+  write_scaled_spef $spef $scaled [dict get $rc_scales $rc]
+  read_spef $scaled
+  file delete $scaled
 } else {
   estimate_parasitics -placement
 }

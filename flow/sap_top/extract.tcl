@@ -10,11 +10,11 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef $::env(EXTRACT_LEFS) {
   read_lef $lef
 }
-set cut_ohms [lef_cut_resistances]
-read_db $::env(EXTRACT_SOURCE)
-restore_cut_resistances $cut_ohms
+read_def $::env(EXTRACT_SOURCE)
 
-# The kit's rules at nominal RC, as the sign-off extracts
+# The kit's rules at nominal RC, by the sign-off's extractor on the final
+# DEF. The router's own extraction of its database gave the partition's
+# worst setup path 70 ps less slack than the sign-off.
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $::env(EXTRACT_OUTPUT).raw
 

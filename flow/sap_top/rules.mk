@@ -13,6 +13,9 @@ PARTITION_STAGES  := 3_3_place 4_cts 5_route 6_final
 PARTITION_DBS     := $(wildcard $(PARTITION_STAGES:%=$(PARTITION_RESULTS)/%.odb))
 PARTITION_SOURCE  ?= $(if $(PARTITION_DBS),$(firstword $(shell ls -t $(PARTITION_DBS))))
 
+# A routed partition's timing views take the parasitics of its final DEF
+PARTITION_SPEF    := $(if $(filter %/6_final.odb,$(PARTITION_SOURCE)),$(PARTITION_RESULTS)/6_final.spef)
+
 ABSTRACT_CORNERS  := slow typ fast
 ABSTRACT_VIEWS    := $(PARTITION_VIEWS)/$(PARTITION).lef $(ABSTRACT_CORNERS:%=$(PARTITION_VIEWS)/$(PARTITION)_%.lib)
 
@@ -53,7 +56,7 @@ $(PARTITION_VIEWS)/abstract.sdc: $(PARTITION_VIEWS)/stamp
 # $(call abstract_cmd,CORNER,OUTPUT)
 define abstract_cmd
 mkdir -p $(PARTITION_VIEWS)/logs
-ABSTRACT_SOURCE=$(PARTITION_SOURCE) ABSTRACT_SDC=$(PARTITION_VIEWS)/abstract.sdc \
+ABSTRACT_SOURCE=$(PARTITION_SOURCE) ABSTRACT_SDC=$(PARTITION_VIEWS)/abstract.sdc ABSTRACT_SPEF=$(PARTITION_SPEF) \
 ABSTRACT_CORNER=$(1) ABSTRACT_OUTPUT=$(2) \
 $(call pnr_cmd,flow/sap_top/abstract.tcl,$(PARTITION_VIEWS)/logs/$(notdir $(2)).log)
 endef
@@ -61,7 +64,7 @@ endef
 $(PARTITION_VIEWS)/$(PARTITION).lef: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEWS)/abstract.sdc
 	$(call abstract_cmd,lef,$@)
 
-$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEWS)/abstract.sdc
+$(PARTITION_VIEWS)/$(PARTITION)_%.lib: $(PARTITION_VIEWS)/stamp $(PARTITION_VIEWS)/abstract.sdc $(PARTITION_SPEF)
 	$(call abstract_cmd,$*,$@)
 
 # ============================================================================
@@ -74,26 +77,28 @@ PARTITION_LEFS := $(foreach m,$(MEMORIES),$(VIEWS)/lef/$(m).lef)
 
 .PHONY: flat-timing
 
-# Each level's final database extracted on its own, so that the partition's
-# parasitics serve every copy
+# Each level's final DEF extracted on its own by the sign-off's extractor,
+# so that the partition's parasitics serve every copy, its timing views and
+# the flat timing
 # $(call extract_cmd,RESULTS,LEFS)
 define extract_cmd
 mkdir -p $(1)/logs
-EXTRACT_SOURCE=$(1)/6_final.odb EXTRACT_OUTPUT=$(1)/6_final.spef EXTRACT_LEFS='$(2)' \
-$(call pnr_cmd,flow/sap_top/extract.tcl,$(1)/logs/6_final.spef.log)
+EXTRACT_SOURCE=$(1)/6_final.def EXTRACT_OUTPUT=$(1)/6_final.spef EXTRACT_LEFS='$(2)' \
+openroad -no_init -no_splash -exit -threads $(THREADS) -log $(1)/logs/6_final.spef.log flow/sap_top/extract.tcl > /dev/null 2>&1 \
+  || { tail -20 $(1)/logs/6_final.spef.log; exit 1; }
 endef
 
 $(PARTITION_RESULTS)/6_final.spef: $(PARTITION_RESULTS)/stamps/spef
 	$(call extract_cmd,$(PARTITION_RESULTS),$(PARTITION_LEFS))
 
 $(PARTITION_RESULTS)/stamps/spef: FORCE
-	$(call stamp,$@,$(PARTITION_RESULTS)/6_final.odb flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$@,$(PARTITION_RESULTS)/6_final.def flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
 
 $(TOP_RESULTS)/6_final.spef: $(TOP_RESULTS)/stamps/spef
 	$(call extract_cmd,$(TOP_RESULTS),$(PARTITION_LEFS) $(PARTITION_VIEWS)/$(PARTITION).lef)
 
 $(TOP_RESULTS)/stamps/spef: FORCE
-	$(call stamp,$@,$(TOP_RESULTS)/6_final.odb $(PARTITION_VIEWS)/$(PARTITION).lef flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
+	$(call stamp,$@,$(TOP_RESULTS)/6_final.def $(PARTITION_VIEWS)/$(PARTITION).lef flow/sap_top/extract.tcl flow/common/views.tcl,$(TOOL_VERSIONS))
 
 # The top with its partitions as their netlists and parasitics, at the slow
 # and fast corners of func

@@ -65,7 +65,6 @@ partitions (section Release 2.0 below). Nothing of it is signed off yet.
 |---|---|
 | placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
-| flow's extraction | the partition's timing views for the top and the flat timing take the router's extraction, which gives the partition's worst setup path 1.291 ns where the sign-off's gives 1.361 ns; they steer the top's layout, which this release keeps, so they are left as they are (the hand-off's SPEF and views come from the sign-off's extractor) |
 
 ## Release 2.0 (in work)
 
@@ -83,6 +82,13 @@ and `make handover-case-fails` applies a fault patch
 (tests/cases/handover_quality_only.patch) that restores release 1.0.1's
 comparison by quality alone and must fail at each of the six pairs and
 stores. Both run in CI.
+
+The partition's timing views for the top and the flat timing now read the
+parasitics of each level's final DEF from the sign-off's extractor, as the
+hand-off's SPEF does. On release 1.1's partition the slow view's worst setup
+slack is then 1.361 ns, the sign-off's figure (1.291 ns with the router's
+own extraction before), and flat timing of release 1.0.1's top gives setup
++1.367 ns and hold +0.085 ns.
 
 Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
 makes the ECO). Its sign-off compares the project with the locked files of
