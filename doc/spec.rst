@@ -650,7 +650,10 @@ Power
 The static IR drop limit of 2% per rail is shared as 1.0% inside a partition
 and 1.0% in the top, since the drops of the two levels add. The partition's
 core rails connect to TopMetal1 straps, which carry its 17 supply pin shapes
-per net. Metal5 straps stand over the SRAMs and cross their Metal4 supply
+per net. The straps come in VSS and VDD pairs at a pitch of 75.6 um, the
+first VSS strap 18 um from the west edge, and the partition holds as many
+whole pairs as its width takes, so that both nets have the same count at any
+outline. Metal5 straps stand over the SRAMs and cross their Metal4 supply
 pins. The top's TopMetal1 straps lie on the partitions' supply pins, so each
 partition is fed through the top's grid.
 

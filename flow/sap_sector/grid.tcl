@@ -46,8 +46,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # stand over the memories only.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width $rail_width -followpins
+
+# Left to itself the grid lays straps for as long as they fit, so a width
+# can end on a VSS strap without its VDD strap, and the top can't join an
+# odd set. The count is set to the whole pairs that fit east of the offset.
+set die_width   [ord::dbu_to_microns [$die dx]]
+set strap_pairs [expr {int(floor(($die_width - $strap_tm1_offset - $strap_tm1_pitch / 2 - $strap_tm1_width / 2) / $strap_tm1_pitch + 1e-9)) + 1}]
+puts [format "Grid: %d TopMetal1 pairs at %.2f um from %.2f um, last strap %.2f um from the east edge" \
+  $strap_pairs $strap_tm1_pitch $strap_tm1_offset \
+  [expr {$die_width - $strap_tm1_offset - ($strap_pairs - 0.5) * $strap_tm1_pitch}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_tm1_width -pitch $strap_tm1_pitch -offset $strap_tm1_offset \
-  -extend_to_boundary
+  -number_of_straps $strap_pairs -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ============================================================================
