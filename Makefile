@@ -328,3 +328,4 @@ include mk/enables.mk
 include mk/repeat.mk
 include mk/handover.mk
 include mk/area.mk
+include mk/floorplan.mk

@@ -14,6 +14,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# A trial outline takes a share of the netlist's cell area, as a smaller
+# netlist would give; the netlist itself is placed unchanged
+set outline_scale 1
+if {[info exists ::env(FLOW_OUTLINE_SCALE)]} {
+  set outline_scale $::env(FLOW_OUTLINE_SCALE)
+}
+if {![string is double -strict $outline_scale] || $outline_scale <= 0 || $outline_scale > 1} {
+  error "outline: a scale of the cell area between 0 and 1 expected, not '$outline_scale'"
+}
+if {$outline_scale != 1} {
+  puts "Outline: trial at $outline_scale of the cell area, [format %.0f [expr {$outline_scale * $cell_area}]] um2 for [format %.0f $cell_area] um2"
+  set cell_area [expr {$outline_scale * $cell_area}]
+}
+
 # Cells and macros over the core make the starting utilization. The plan's
 # aspect is kept, and the sides are snapped to whole sites and rows.
 set core_area  [expr {($cell_area + $macro_area) / ($utilization / 100.0)}]
