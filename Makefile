@@ -283,6 +283,7 @@ ci-flow: place check-floorplan withdrawn equiv
 check-floorplan-fails: views
 	status=0; $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
 	  > $(BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
+	grep -q '^FAIL  TopMetal1 straps over the height: 1 VDD, 2 VSS' $(BUILD)/floorplan_bad.txt
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
 
 # Every level from the checkout to GDS, its sign-off and the own checks,

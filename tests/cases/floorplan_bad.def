@@ -30,6 +30,13 @@ PINS 4 ;
         + LAYER Metal4 ( -120 0 ) ( 120 600 )
         + PLACED ( 210240 1549200 ) N ;
 END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED TopMetal1 3200 + SHAPE STRIPE ( 55800 0 ) ( 55800 1549800 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED TopMetal1 3200 + SHAPE STRIPE ( 18000 0 ) ( 18000 1549800 )
+      NEW TopMetal1 3200 + SHAPE STRIPE ( 93600 0 ) ( 93600 1549800 ) ;
+END SPECIALNETS
 NETS 2 ;
     - scan_in[0] ( PIN scan_in[0] ) ( delay_q_0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( delay_q_0 Q ) + USE SIGNAL ;
