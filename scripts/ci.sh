@@ -90,14 +90,16 @@ background function_sap_sector verdict "$OUT/function_sap_sector.txt" signoff/sa
 # Partition flow through global placement, equivalence and own checks
 check flow_sap_sector     make ci-flow BLOCK=sap_sector THREADS="$THREADS"
 check floorplan_bad_input make check-floorplan-fails BLOCK=sap_sector
+check floorplan_top_bad   make check-floorplan-top-fails
 
-# Top placed on the partition's abstract
+# Top placed on the partition's abstract, and its floorplan check
 top_flow() {
   make abstract THREADS="$THREADS" || return 1
   make place BLOCK=sap_top THREADS="$THREADS"
 }
 
 check flow_sap_top        top_flow
+check floorplan_sap_top   make check-floorplan BLOCK=sap_top THREADS="$THREADS"
 
 # The withdrawn shape at every level
 check withdrawn_sap_sector python3 scripts/withdrawn_count.py build/sap_sector/3_place.def
