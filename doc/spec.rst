@@ -843,11 +843,11 @@ first row for a failed or empty beam 63 beside a good fit of quality 0.
 The project's own checks add a scan shift through every chain of both
 levels, a four-state simulation after reset, the enables of every SRAM in
 every bench run, a check of the series banks' clock branches and of the hold
-into every SRAM input, flat timing across the hierarchy, a check of the
-floorplan against its targets, and a strict antenna check of the merged top's
-GDS, in which a diode protects a gate only on the layers up to the one that
-joins it (``make antenna-strict``). Each is seen to fail on a bad input kept
-for it.
+into every SRAM input, flat timing across the hierarchy, a check of each
+level's floorplan against its targets, and a strict antenna check of the
+merged top's GDS, in which a diode protects a gate only on the layers up to
+the one that joins it (``make antenna-strict``). Each is seen to fail on a
+bad input kept for it.
 
 Two mutants of the sign-off's draw survive, because neither a port nor a
 memory pin shows them in any cycle:

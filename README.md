@@ -189,7 +189,8 @@ The test command, which CI runs, is
 It runs the model's self-check and the golden vectors,
 `signoff run --only lock,design,bench,coverage,mutants` on the partition and
 on the top beside the flow checks, the partition's flow through placement
-with the floorplan check and the equivalence proof, the top's placement, the
+with the floorplan check and the equivalence proof, the top's placement with
+its floorplan check, the failing cases of both floorplan checks, the
 withdrawn-shape count, the scan shift and four-state simulations, the series
 read latency and the memory enables over every bench run, the failing cases
 of the strict antenna check, the read latency and read stages, the memory
@@ -221,6 +222,17 @@ and chain tables into doc/handoff/.
 `make pictures` writes the layout pictures in doc/figures/, also at 2,000
 pixels with the macros labelled. Both levels' GDS are written without time
 stamps, so a rebuild from the same database gives the same file.
+
+`make check-floorplan` holds a placed level to its floorplan: the partition
+(`BLOCK=sap_sector`) or the top (`BLOCK=sap_top`), with VDD and VSS straps
+in equal counts at both. `make check-floorplan-fails` and
+`make check-floorplan-top-fails` pass only when the check fails on the
+partition's and the top's bad case in tests/cases/.
+`make outline-trial OUTLINE_SCALE=0.85` lays out the partition's netlist at
+the outline that 85% of its cell area would give, makes the partition's
+abstract from its placement and places the top on it, with both floorplan
+checks, under build/trials/outline_0.85. The scale is for trials only, and
+`make signoff RELEASE=1` refuses it.
 
 ## Documents
 
