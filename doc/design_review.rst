@@ -381,3 +381,71 @@ G1 to G5. The ECO's record is run 18.
        rebuilt base top's GDS, and the partition's GDS and LEF, to release
        1.0.1's manifest before it starts, at THREADS=9.
      - ``make eco-base-check`` within ``make eco-top``
+
+Release 2.0 findings
+====================
+
+The plan of release 2.0, which recovers standard-cell area in the partition
+and lays out the top again around smaller partitions, was read against the
+requirements, the released scripts and the locked limits, which gave J1 to
+J5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - A partition cut by 7.6% to 20% of its cell area at synthesis gets an
+       odd count of TopMetal1 straps from the fixed pitch and offset (17 VSS
+       and 16 VDD at 1,242.72 um), and the top's grid, which joins the
+       straps in pairs, stops at its grid stage on the first such landing.
+     - serious
+     - The partition's grid lays down whole VSS and VDD pairs at any width.
+       The CI floorplan check holds strap pairs at both levels and the
+       top's 2:1 die, channels, keep-out and pin edges, with a failing case
+       for each level.
+     - run 21 (trials from 0% to 25% less cell area), ``make
+       check-floorplan-top-fails`` and the top's check in CI
+   * - J2
+     - A bench added beside the locked one does not count at a release, and
+       nothing may be pending there, while the locked bench already has
+       twelve runs. Three new survivors that change only pins in the top's
+       draw of 30 put it below its bar, so the release fails while CI
+       passes.
+     - serious
+     - Every RTL step runs the locked bench and both levels' mutant draws
+       as the release judges them, with the run list in designs/ and
+       nothing pending, and is kept only where both draws stay within
+       their bars.
+     - the recovery's record (bench and mutants of each RTL step) and the
+       release run of 2.0
+   * - J3
+     - Locked maxima of 2,210,000 and 14,880,000 um2 would let a later
+       change give the whole recovery back.
+     - moderate
+     - The locked maxima are release 1.1's outlines, and from the RTL freeze
+       each configuration adds the new outline's range as a goal of its
+       own.
+     - the goals of the release run of 2.0
+   * - J4
+     - 15% at synthesis is 80,619 um2, while 15% routed is 100,515 um2. The
+       scan flops' extra area and the clock tree stay with every flop kept,
+       so a recovery of 15% in combinational logic alone lands near 12%
+       routed.
+     - moderate
+     - The routed figure binds, and the recovery is planned from the routed
+       area by class, where flip-flops with their scan and tree share hold
+       56%.
+     - run 20 (area by unit and by class) and the recovery's record
+   * - J5
+     - Release 1.1 rebuilds from its commit but no longer passes the locked
+       files of release 2.0, so its sign-off fails there.
+     - moderate
+     - The README says that release 1.1 rebuilds from its commit and that
+       its sign-off compares the locked files of that release.
+     - README, section Release 2.0
