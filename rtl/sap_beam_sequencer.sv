@@ -72,7 +72,7 @@ module sap_beam_sequencer #(
   logic [15:0] stall_count;
 
   logic [5:0]  token_valid;
-  logic [4:0]  token_first;
+  logic [3:0]  token_first;
   logic [5:0]  token_last;
   logic        pending;
 
@@ -208,13 +208,17 @@ module sap_beam_sequencer #(
   end
 
   always_ff @(posedge clk) begin
-    token_first <= {token_first[3:0], element == 5'd0};
+    token_first <= {token_first[2:0], element == 5'd0};
     token_last  <= {token_last[4:0], element == 5'd31};
   end
 
-  assign accumulate_valid = token_valid[4];
-  assign accumulate_first = token_first[4];
-  assign result_load      = token_valid[5] & token_last[5];
+  logic pair_load;
+
+  // The lanes hold a beam a cycle before the pair is offered
+  assign accumulate_valid = token_valid[3];
+  assign accumulate_first = token_first[3];
+  assign result_load      = token_valid[4] & token_last[4];
+  assign pair_load        = token_valid[5] & token_last[5];
 
   // --------------------------------------------------------------------------
   // Beam pair output
@@ -243,7 +247,7 @@ module sap_beam_sequencer #(
       snapshots <= '0;
       last_sidx <= '0;
     end else begin
-      if (result_load) begin
+      if (pair_load) begin
         pending  <= 1'b1;
         out_lane <= 1'b0;
         if (out_beam == 6'd0) begin

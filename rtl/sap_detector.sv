@@ -4,6 +4,7 @@
 
 module sap_detector (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic [17:0] det_on,
@@ -292,12 +293,21 @@ module sap_detector (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      ping <= sweep_start ? sweep_ping : pair_ping;
-      sidx <= pair_sidx;
-      slot <= pair_slot;
-    end
+  logic tag_clk;
+
+  sap_clock_gate u_tag_gate (
+    .clk       (clk),
+    .enable    (state == IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
+    ping  <= sweep_start ? sweep_ping : pair_ping;
+    sidx  <= pair_sidx;
+    slot  <= pair_slot;
+    sum_i <= 17'($signed(pair_data[15:0])) + 17'($signed(pair_data[47:32]));
+    sum_q <= 17'($signed(pair_data[31:16])) + 17'($signed(pair_data[63:48]));
   end
 
   // --------------------------------------------------------------------------
@@ -310,28 +320,36 @@ module sap_detector (
   assign abs_i = sum_i[16] ? -sum_i : sum_i;
   assign abs_q = sum_q[16] ? -sum_q : sum_q;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE) begin
-      sum_i <= 17'($signed(pair_data[15:0])) + 17'($signed(pair_data[47:32]));
-      sum_q <= 17'($signed(pair_data[31:16])) + 17'($signed(pair_data[63:48]));
-    end
-    if (state == AMPLITUDE) begin
-      amplitude    <= {1'b0, abs_i} + {1'b0, abs_q};
-      blank_passed <= sidx >= det_blank;
-      window_end   <= sidx == window - 8'd1;
-    end
+  logic amplitude_clk;
+
+  sap_clock_gate u_amplitude_gate (
+    .clk       (clk),
+    .enable    (state == AMPLITUDE),
+    .scan_en   (scan_en),
+    .gated_clk (amplitude_clk)
+  );
+
+  always_ff @(posedge amplitude_clk) begin
+    amplitude    <= {1'b0, abs_i} + {1'b0, abs_q};
+    blank_passed <= sidx >= det_blank;
+    window_end   <= sidx == window - 8'd1;
   end
 
   // --------------------------------------------------------------------------
   // Detector word
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (state == AMPLITUDE) begin
-      word <= '0;
-    end else if (state == DATA || state == SWEEP_DATA) begin
-      word <= table_rdata[18:0];
-    end
+  logic word_clk;
+
+  sap_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    ((state == AMPLITUDE) | (state == DATA) | (state == SWEEP_DATA)),
+    .scan_en   (scan_en),
+    .gated_clk (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= (state == AMPLITUDE) ? '0 : table_rdata[18:0];
   end
 
   assign read_request      = (state == READ) | (state == SWEEP_READ);
@@ -341,24 +359,48 @@ module sap_detector (
   assign write_beam        = beam;
   assign table_lock        = (state == DATA) | (state == DECIDE) | (state == WRITE);
 
-  // Write data and queue entry are registered at the decision
-  always_ff @(posedge clk) begin
+  // Write data and queue entry share the fields registered at the decision.
+  // A push leaves in the next cycle, before the beam and ping registers
+  // move on; a sweep has already stepped its beam by then.
+  logic        held_open;
+  logic [17:0] held_fields;
+  logic        push_detected;
+  logic        push_truncated;
+  logic        push_from_sweep;
+  logic [5:0]  push_beam;
+
+  logic held_clk;
+
+  sap_clock_gate u_held_gate (
+    .clk       (clk),
+    .enable    ((state == DECIDE) | (state == SWEEP_SCAN) | (state == SWEEP_PUSH)),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (state == DECIDE) begin
-      write_data <= {open_after, slot0_after, len_after, t0_after};
-      if (close_empty) begin
-        push_entry <= entry(1'b0, 1'b0, beam, ping, 5'd0, 8'd0, 5'd0);
-      end else begin
-        push_entry <= entry(1'b1, close_truncated, beam, ping, slot0_after, t0_after, len_after);
-      end
+      held_open       <= open_after;
+      held_fields     <= {slot0_after, len_after, t0_after};
+      push_detected   <= ~close_empty;
+      push_truncated  <= close_truncated & ~close_empty;
+      push_from_sweep <= 1'b0;
     end else if (state == SWEEP_SCAN) begin
-      push_entry <= entry(1'b0, 1'b0, beam, ping, 5'd0, 8'd0, 5'd0);
+      push_detected   <= 1'b0;
+      push_truncated  <= 1'b0;
+      push_from_sweep <= 1'b1;
     end else if (state == SWEEP_PUSH) begin
-      if (word_open) begin
-        push_entry <= entry(1'b1, 1'b1, beam, ping, word_slot0, word_t0, word_len);
-      end else begin
-        push_entry <= entry(1'b0, 1'b0, beam, ping, 5'd0, 8'd0, 5'd0);
-      end
+      held_fields     <= {word_slot0, word_len, word_t0};
+      push_detected   <= word_open;
+      push_truncated  <= word_open;
+      push_from_sweep <= 1'b1;
     end
   end
+
+  assign write_data = {held_open, held_fields};
+  assign push_beam  = push_from_sweep ? beam - 6'd1 : beam;
+  assign push_entry = push_detected
+                    ? entry(1'b1, push_truncated, push_beam, ping, held_fields[17:13], held_fields[7:0], held_fields[12:8])
+                    : entry(1'b0, 1'b0, push_beam, ping, 5'd0, 8'd0, 5'd0);
 
 endmodule

@@ -4,6 +4,7 @@
 
 module sap_mac_lane (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
@@ -38,29 +39,22 @@ module sap_mac_lane (
 
   // The complex product uses three real products,
   //   k1 = w_re * (x_i + x_q), k2 = x_i * (w_im - w_re), k3 = x_q * (w_re + w_im),
-  // with p_re = k1 - k3 and p_im = k1 + k2. Each 16x17 product is split at
-  // bit 8 of its 17-bit operand, and the halves meet in the accumulator.
+  // with p_re = k1 - k3 and p_im = k1 + k2.
   logic signed [15:0] weight_re_s;
   logic signed [16:0] weight_sum_s;
   logic signed [16:0] weight_difference_s;
-  logic signed [24:0] k1_high;
-  logic signed [23:0] k1_low;
-  logic signed [24:0] k2_high;
-  logic signed [23:0] k2_low;
-  logic signed [24:0] k3_high;
-  logic signed [23:0] k3_low;
+  logic signed [32:0] k1;
+  logic signed [32:0] k2;
+  logic signed [32:0] k3;
 
   assign weight_re_s         = weight_re;
   assign weight_sum_s        = weight_sum;
   assign weight_difference_s = weight_difference;
 
   always_ff @(posedge clk) begin
-    k1_high <= weight_re_s * $signed(sample_sum_x2[16:8]);
-    k1_low  <= weight_re_s * $signed({1'b0, sample_sum_x2[7:0]});
-    k2_high <= sample_i_x2 * $signed(weight_difference_s[16:8]);
-    k2_low  <= sample_i_x2 * $signed({1'b0, weight_difference_s[7:0]});
-    k3_high <= sample_q_x2 * $signed(weight_sum_s[16:8]);
-    k3_low  <= sample_q_x2 * $signed({1'b0, weight_sum_s[7:0]});
+    k1 <= weight_re_s * sample_sum_x2;
+    k2 <= sample_i_x2 * weight_difference_s;
+    k3 <= sample_q_x2 * weight_sum_s;
   end
 
   // --------------------------------------------------------------------------
@@ -75,11 +69,18 @@ module sap_mac_lane (
   assign base_re = accumulate_first ? 38'sd0 : accumulator_re;
   assign base_im = accumulate_first ? 38'sd0 : accumulator_im;
 
-  always_ff @(posedge clk) begin
-    if (accumulate_valid) begin
-      accumulator_re <= base_re + ((38'(k1_high) - 38'(k3_high)) <<< 8) + 38'(k1_low) - 38'(k3_low);
-      accumulator_im <= base_im + ((38'(k1_high) + 38'(k2_high)) <<< 8) + 38'(k1_low) + 38'(k2_low);
-    end
+  logic accumulate_clk;
+
+  sap_clock_gate u_accumulate_gate (
+    .clk       (clk),
+    .enable    (accumulate_valid),
+    .scan_en   (scan_en),
+    .gated_clk (accumulate_clk)
+  );
+
+  always_ff @(posedge accumulate_clk) begin
+    accumulator_re <= base_re + 38'(k1) - 38'(k3);
+    accumulator_im <= base_im + 38'(k1) + 38'(k2);
   end
 
   // --------------------------------------------------------------------------
@@ -96,11 +97,18 @@ module sap_mac_lane (
     end
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      beam_i <= saturate(accumulator_re[37:20]);
-      beam_q <= saturate(accumulator_im[37:20]);
-    end
+  logic result_clk;
+
+  sap_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    beam_i <= saturate(accumulator_re[37:20]);
+    beam_q <= saturate(accumulator_im[37:20]);
   end
 
 endmodule

@@ -69,12 +69,39 @@ module sap_search_queue (
   assign full = (stage_valid[TAIL] & ~leave[TAIL]) | push_valid;
 
   // --------------------------------------------------------------------------
+  // Ping runs
+  // --------------------------------------------------------------------------
+
+  // Every ping gives 64 consecutive entries, so the queue holds entries of
+  // two pings at most. A stage keeps one bit that tells the two apart, and
+  // the ping of each run is held here.
+  logic [1:0][3:0] run_ping;
+  logic            tail_run;
+  logic            push_run;
+  logic [3:0]      push_ping;
+  logic [26:0]     push_stored;
+
+  assign push_ping   = push_entry[21:18];
+  assign push_run    = tail_run ^ (push_ping != run_ping[tail_run]);
+  assign push_stored = {push_entry[29:22], push_run, push_entry[17:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_ping <= '0;
+      tail_run <= 1'b0;
+    end else if (load[TAIL]) begin
+      run_ping[push_run] <= push_ping;
+      tail_run           <= push_run;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Stages
   // --------------------------------------------------------------------------
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_stage
     logic        stage_clk;
-    logic [29:0] held;
+    logic [26:0] held;
 
     sap_clock_gate u_stage_gate (
       .clk       (clk),
@@ -85,7 +112,7 @@ module sap_search_queue (
 
     if (i == TAIL) begin : g_tail
       always_ff @(posedge stage_clk) begin
-        held <= push_entry;
+        held <= push_stored;
       end
     end else begin : g_body
       always_ff @(posedge stage_clk) begin
@@ -99,7 +126,10 @@ module sap_search_queue (
   // --------------------------------------------------------------------------
 
   assign entry_valid = stage_valid[0];
-  assign {entry_detected, entry_truncated, entry_beam, entry_ping,
+  logic head_run;
+
+  assign {entry_detected, entry_truncated, entry_beam, head_run,
           entry_slot0, entry_t0, entry_len} = g_stage[0].held;
+  assign entry_ping = run_ping[head_run];
 
 endmodule

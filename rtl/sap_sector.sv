@@ -218,6 +218,7 @@ module sap_sector #(
 
     sap_mac_lane u_lane_a (
       .clk               (core_clk),
+      .scan_en           (scan_en),
       .sample_i          (element_pair[15:0]),
       .sample_q          (element_pair[31:16]),
       .weight_re         (weight_re[j]),
@@ -232,6 +233,7 @@ module sap_sector #(
 
     sap_mac_lane u_lane_b (
       .clk               (core_clk),
+      .scan_en           (scan_en),
       .sample_i          (element_pair[47:32]),
       .sample_q          (element_pair[63:48]),
       .weight_re         (weight_re[j]),
@@ -271,6 +273,7 @@ module sap_sector #(
 
   sap_detector u_detector (
     .clk               (core_clk),
+    .scan_en           (scan_en),
     .rst_n             (rst_n),
     .det_on            (det_on),
     .det_off           (det_off),
@@ -375,6 +378,7 @@ module sap_sector #(
     .LANES (LANES)
   ) u_config (
     .clk            (core_clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .cfg_valid      (cfg_valid),
     .cfg_ready      (cfg_ready),
@@ -416,7 +420,7 @@ module sap_sector #(
   logic [5:0]  series_read_beam;
   logic [4:0]  series_read_slot;
   logic        series_data_valid;
-  logic [63:0] series_data;
+  logic [98:0] series_data;
 
   assign series_write = pair_valid & pair_ready;
 
@@ -437,6 +441,7 @@ module sap_sector #(
 
   sap_zpc_search u_search (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .rst_n           (rst_n),
     .entry_valid     (entry_valid),
     .entry_ready     (entry_ready),

@@ -6,6 +6,7 @@ module sap_sector_config #(
   parameter int LANES = 1
 ) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
 
   input  logic        cfg_valid,
@@ -61,12 +62,19 @@ module sap_sector_config #(
   // Request
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid && cfg_ready) begin
-      request_write   <= cfg_write;
-      request_address <= cfg_addr;
-      request_wdata   <= cfg_wdata;
-    end
+  logic request_clk;
+
+  sap_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (cfg_valid & cfg_ready),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_write   <= cfg_write;
+    request_address <= cfg_addr;
+    request_wdata   <= cfg_wdata;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,15 +194,24 @@ module sap_sector_config #(
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic rdata_clk;
+
+  sap_clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    ((state == REGISTER) | (state == SHADE_DATA) | ((state == TABLE) & table_grant & request_write) | (state == TABLE_DATA)),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
     if (state == REGISTER) begin
       cfg_rdata <= request_write ? 32'd0 : register_rdata;
     end else if (state == SHADE_DATA) begin
       cfg_rdata <= {16'd0, shade_rdata};
-    end else if (state == TABLE && table_grant && request_write) begin
-      cfg_rdata <= '0;
     end else if (state == TABLE_DATA) begin
       cfg_rdata <= table_rdata;
+    end else begin
+      cfg_rdata <= '0;
     end
   end
 

@@ -14,7 +14,7 @@ module sap_series_store (
   input  logic [5:0]  rd_beam,
   input  logic [4:0]  rd_slot,
   output logic        rd_data_valid,
-  output logic [63:0] rd_data
+  output logic [98:0] rd_data
 );
 
   // --------------------------------------------------------------------------
@@ -117,8 +117,24 @@ module sap_series_store (
     bank1_q <= bank1_rdata;
   end
 
+  // The merge register also holds the sums of the cross product's three
+  // products, since its stage has room for the adders and the product
+  // stage has none. The word is {b_i - b_q, b_i + b_q, a_i + a_q, b_i, a_q,
+  // a_i}.
+  logic        [63:0] merged;
+  logic signed [15:0] a_i;
+  logic signed [15:0] a_q;
+  logic signed [15:0] b_i;
+  logic signed [15:0] b_q;
+
+  assign merged = read_bank_d2 ? bank1_q : bank0_q;
+  assign a_i    = merged[15:0];
+  assign a_q    = merged[31:16];
+  assign b_i    = merged[47:32];
+  assign b_q    = merged[63:48];
+
   always_ff @(posedge clk) begin
-    rd_data <= read_bank_d2 ? bank1_q : bank0_q;
+    rd_data <= {17'(b_i) - 17'(b_q), 17'(b_i) + 17'(b_q), 17'(a_i) + 17'(a_q), b_i, a_q, a_i};
   end
 
 endmodule

@@ -187,9 +187,7 @@ module sap_snapshot_buffer (
     .rdata (ram_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    read_data <= ram_rdata;
-  end
+  assign read_data = ram_rdata;
 
   // --------------------------------------------------------------------------
   // Status

@@ -114,24 +114,24 @@ module sap_weight_gen #(
   // The gate also opens during reset, so that the reset value is loaded by a
   // clock edge as well as by the clear. A two-state simulator that starts
   // with the reset already low sees no falling edge to clear on.
-  logic              shade_clk;
-  logic              shade_enable;
   logic [31:0][15:0] shade;
 
-  assign shade_enable = shade_write | ~rst_n;
+  for (genvar n = 0; n < 32; n++) begin : g_shade
+    logic row_clk;
 
-  sap_clock_gate u_shade_gate (
-    .clk       (clk),
-    .enable    (shade_enable),
-    .scan_en   (scan_en),
-    .gated_clk (shade_clk)
-  );
+    sap_clock_gate u_row_gate (
+      .clk       (clk),
+      .enable    ((shade_write & (shade_index == 5'(n))) | ~rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (row_clk)
+    );
 
-  always_ff @(posedge shade_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shade <= '1;
-    end else begin
-      shade[shade_index] <= shade_wdata;
+    always_ff @(posedge row_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shade[n] <= '1;
+      end else begin
+        shade[n] <= shade_wdata;
+      end
     end
   end
 
@@ -173,15 +173,30 @@ module sap_weight_gen #(
   for (genvar j = 0; j < LANES; j++) begin : g_step
     assign snoop_hit[j] = snoop_valid & (snoop_address == {2'b00, fetch_beam + 6'(j)});
 
-    always_ff @(posedge clk) begin
-      if (snoop_hit[j]) begin
-        step_next[j] <= snoop_data;
-      end else if (fetch_wait && fetch_lane == 1'(j)) begin
-        step_next[j] <= table_rdata[15:0];
-      end
-      if (beam_start) begin
-        step_current[j] <= step_next[j];
-      end
+    logic next_clk;
+
+    sap_clock_gate u_next_gate (
+      .clk       (clk),
+      .enable    (snoop_hit[j] | (fetch_wait & (fetch_lane == 1'(j)))),
+      .scan_en   (scan_en),
+      .gated_clk (next_clk)
+    );
+
+    logic current_clk;
+
+    sap_clock_gate u_current_gate (
+      .clk       (clk),
+      .enable    (beam_start),
+      .scan_en   (scan_en),
+      .gated_clk (current_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      step_next[j] <= snoop_hit[j] ? snoop_data : table_rdata[15:0];
+    end
+
+    always_ff @(posedge current_clk) begin
+      step_current[j] <= step_next[j];
     end
   end
 
@@ -194,8 +209,6 @@ module sap_weight_gen #(
   // A configuration read of SHADE takes the first stage in a cycle without a
   // read and finds its value there on the next cycle.
   logic [15:0] shade_w0;
-  logic [7:0]  shade_high;
-  logic [7:0]  shade_low;
 
   always_ff @(posedge clk) begin
     shade_w0 <= shade[shade_read ? shade_index : element];
@@ -203,8 +216,6 @@ module sap_weight_gen #(
 
   assign shade_rdata = shade_w0;
 
-  assign shade_high = shade_w0[15:8];
-  assign shade_low  = shade_w0[7:0];
 
   for (genvar j = 0; j < LANES; j++) begin : g_lane
     logic [15:0] phase;
@@ -219,17 +230,15 @@ module sap_weight_gen #(
     logic        negate_re_w0;
     logic        negate_im_w0;
 
-    logic [22:0] part_re_high;
-    logic [22:0] part_re_low;
-    logic [22:0] part_im_high;
-    logic [22:0] part_im_low;
+    logic [14:0] product_re_top;
+    logic [14:0] product_im_top;
+    logic        product_re_fraction;
+    logic        product_im_fraction;
     logic        negate_re_w1;
     logic        negate_im_w1;
 
     logic [30:0] product_re;
     logic [30:0] product_im;
-    logic [32:0] signed_re;
-    logic [32:0] signed_im;
     logic [15:0] weight_re_w2;
     logic [15:0] weight_im_w2;
 
@@ -257,26 +266,23 @@ module sap_weight_gen #(
       negate_im_w0 <= ~quadrant[1];
     end
 
-    // Shading multiply, first half
-    always_ff @(posedge clk) begin
-      part_re_high <= shade_high * magnitude_re;
-      part_re_low  <= shade_low * magnitude_re;
-      part_im_high <= shade_high * magnitude_im;
-      part_im_low  <= shade_low * magnitude_im;
-      negate_re_w1 <= negate_re_w0;
-      negate_im_w1 <= negate_im_w0;
-    end
-
-    // Shading multiply, second half, with sign and floor shift
-    assign product_re = {part_re_high, 8'd0} + 31'(part_re_low);
-    assign product_im = {part_im_high, 8'd0} + 31'(part_im_low);
-    assign signed_re  = negate_re_w1 ? -{2'b00, product_re} : {2'b00, product_re};
-    assign signed_im  = negate_im_w1 ? -{2'b00, product_im} : {2'b00, product_im};
+    // Shading multiply. Only the top 15 bits and whether any lower bit is
+    // set survive the floor shift of a product of either sign.
+    assign product_re = shade_w0 * magnitude_re;
+    assign product_im = shade_w0 * magnitude_im;
 
     always_ff @(posedge clk) begin
-      weight_re_w2 <= signed_re[31:16];
-      weight_im_w2 <= signed_im[31:16];
+      product_re_top      <= product_re[30:16];
+      product_im_top      <= product_im[30:16];
+      product_re_fraction <= |product_re[15:0];
+      product_im_fraction <= |product_im[15:0];
+      negate_re_w1        <= negate_re_w0;
+      negate_im_w1        <= negate_im_w0;
     end
+
+    // floor(-P / 65536) is ~top when a fraction is left, -top when none
+    assign weight_re_w2 = negate_re_w1 ? ~{1'b0, product_re_top} + 16'(!product_re_fraction) : {1'b0, product_re_top};
+    assign weight_im_w2 = negate_im_w1 ? ~{1'b0, product_im_top} + 16'(!product_im_fraction) : {1'b0, product_im_top};
 
     // Sums for the three-multiply complex product
     always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ module sap_zpc_cross (
   input  logic               rst_n,
   input  logic               in_valid,
   input  logic               in_last,
-  input  logic [63:0]        in_data,
+  input  logic [98:0]        in_data,
   output logic               out_valid,
   output logic               out_last,
   output logic signed [15:0] out_x,
@@ -18,28 +18,33 @@ module sap_zpc_cross (
   // Cross-product register
   // --------------------------------------------------------------------------
 
+  // The conjugate product a * conj(b) takes three real products,
+  //   k1 = b_i * (a_i + a_q), k2 = a_i * (b_i + b_q), k3 = a_q * (b_i - b_q),
+  // with re = k1 - k3 and im = k1 - k2. The sums come with the word.
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
+  logic signed [16:0] a_sum;
+  logic signed [16:0] b_sum;
+  logic signed [16:0] b_difference;
 
-  assign a_i = in_data[15:0];
-  assign a_q = in_data[31:16];
-  assign b_i = in_data[47:32];
-  assign b_q = in_data[63:48];
+  assign a_i          = in_data[15:0];
+  assign a_q          = in_data[31:16];
+  assign b_i          = in_data[47:32];
+  assign a_sum        = in_data[64:48];
+  assign b_sum        = in_data[81:65];
+  assign b_difference = in_data[98:82];
 
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_qq;
-  logic signed [31:0] product_qi;
-  logic signed [31:0] product_iq;
+  logic signed [32:0] product_k1;
+  logic signed [32:0] product_k2;
+  logic signed [32:0] product_k3;
   logic               product_valid;
   logic               product_last;
 
   always_ff @(posedge clk) begin
-    product_ii <= a_i * b_i;
-    product_qq <= a_q * b_q;
-    product_qi <= a_q * b_i;
-    product_iq <= a_i * b_q;
+    product_k1 <= b_i * a_sum;
+    product_k2 <= a_i * b_sum;
+    product_k3 <= a_q * b_difference;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,8 +64,8 @@ module sap_zpc_cross (
   logic signed [32:0] cross_re;
   logic signed [32:0] cross_im;
 
-  assign cross_re = 33'(product_ii) + 33'(product_qq);
-  assign cross_im = 33'(product_qi) - 33'(product_iq);
+  assign cross_re = product_k1 - product_k3;
+  assign cross_im = product_k1 - product_k2;
 
   // --------------------------------------------------------------------------
   // Normalization

@@ -4,6 +4,7 @@
 
 module sap_zpc_fit (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               in_valid,
   output logic               in_ready,
@@ -82,7 +83,6 @@ module sap_zpc_fit (
   logic hold_load;
 
   logic        skid_valid;
-  logic [63:0] skid_data;
   logic        output_take;
 
   // The sequencer waits on the skid register alone, so the port's ready
@@ -107,8 +107,17 @@ module sap_zpc_fit (
 
   // The sums stay here through the products, so the next entry's sums can
   // wait in this register while the division runs
-  always_ff @(posedge clk) begin
-    if (hold_load) begin
+  logic hold_clk;
+
+  sap_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (hold_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    begin
       hold_detected    <= in_detected;
       hold_truncated   <= in_truncated;
       hold_ping        <= in_ping;
@@ -176,8 +185,17 @@ module sap_zpc_fit (
   logic [4:0]  entry_len;
   logic [15:0] entry_quality;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
+  logic entry_clk;
+
+  sap_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    begin
       entry_detected  <= hold_detected;
       entry_truncated <= hold_truncated;
       entry_ping      <= hold_ping;
@@ -289,33 +307,81 @@ module sap_zpc_fit (
   // |N| * 256 / |M| is formed by restoring division. n_accumulator takes
   // |N| >> 9 as the first partial remainder and quotient holds the bits still
   // to be shifted in, so the remainder never needs more than 35 bits.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      n_accumulator  <= n_sum;
-      m_accumulator  <= '0;
-      sum_difference <= 28'(m_sum);
+  logic n_engine_clk;
+
+  sap_clock_gate u_n_engine_gate (
+    .clk       (clk),
+    .enable    (start | (state == ENGINE_PRODUCT) | (state == ENGINE_ABS) | (state == ENGINE_DIVIDE)),
+    .scan_en   (scan_en),
+    .gated_clk (n_engine_clk)
+  );
+
+  logic m_engine_clk;
+
+  sap_clock_gate u_m_engine_gate (
+    .clk       (clk),
+    .enable    (start | (state == ENGINE_PRODUCT) | (state == ENGINE_ABS)),
+    .scan_en   (scan_en),
+    .gated_clk (m_engine_clk)
+  );
+
+  logic difference_clk;
+
+  sap_clock_gate u_difference_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (difference_clk)
+  );
+
+  logic divide_clk;
+
+  sap_clock_gate u_divide_gate (
+    .clk       (clk),
+    .enable    (~start & ((state == ENGINE_ABS) | (state == ENGINE_DIVIDE))),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  logic signs_clk;
+
+  sap_clock_gate u_signs_gate (
+    .clk       (clk),
+    .enable    (~start & (state == ENGINE_ABS)),
+    .scan_en   (scan_en),
+    .gated_clk (signs_clk)
+  );
+
+  always_ff @(posedge n_engine_clk) begin
+    if (start || state == ENGINE_PRODUCT) begin
+      n_accumulator <= n_sum;
+    end else if (state == ENGINE_ABS) begin
+      n_accumulator <= n_sum >>> 9;
     end else begin
-      case (state)
-        ENGINE_PRODUCT: begin
-          n_accumulator <= n_sum;
-          m_accumulator <= m_sum;
-        end
-        ENGINE_ABS: begin
-          n_accumulator <= n_sum >>> 9;
-          m_accumulator <= m_sum;
-          quotient      <= {n_sum[8:0], 8'd0};
-          sign_n        <= n_accumulator[36];
-          sign_m        <= m_accumulator[33];
-          m_zero        <= (m_accumulator == '0);
-        end
-        ENGINE_DIVIDE: begin
-          n_accumulator <= n_sum[36] ? 37'(n_left) : n_sum;
-          quotient      <= {quotient[15:0], ~n_sum[36]};
-        end
-        default: begin
-        end
-      endcase
+      n_accumulator <= n_sum[36] ? 37'(n_left) : n_sum;
     end
+  end
+
+  always_ff @(posedge m_engine_clk) begin
+    m_accumulator <= start ? '0 : m_sum;
+  end
+
+  always_ff @(posedge difference_clk) begin
+    sum_difference <= 28'(m_sum);
+  end
+
+  always_ff @(posedge divide_clk) begin
+    if (state == ENGINE_ABS) begin
+      quotient <= {n_sum[8:0], 8'd0};
+    end else begin
+      quotient <= {quotient[15:0], ~n_sum[36]};
+    end
+  end
+
+  always_ff @(posedge signs_clk) begin
+    sign_n <= n_accumulator[36];
+    sign_m <= m_accumulator[33];
+    m_zero <= (m_accumulator == '0);
   end
 
   // --------------------------------------------------------------------------
@@ -348,7 +414,15 @@ module sap_zpc_fit (
                      3'b000,
                      entry_len};
 
-  // Output and skid registers
+  // Output and skid registers, without the bits that the partition drives
+  // as 0 (handover, sector and reserved)
+  logic [57:0] sounding_fields;
+  logic [57:0] output_fields;
+  logic [57:0] skid_fields;
+
+  assign sounding_fields = {sounding[63:51], sounding[47:8], sounding[4:0]};
+  assign sdg_data        = {output_fields[57:45], 3'b000, output_fields[44:5], 3'b000, output_fields[4:0]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sdg_valid <= 1'b0;
@@ -367,18 +441,30 @@ module sap_zpc_fit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (output_take & skid_valid) begin
-      sdg_data <= skid_data;
-    end else if (output_take & finish_done) begin
-      sdg_data <= sounding;
-    end
+  logic output_clk;
+
+  sap_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_take & (skid_valid | finish_done)),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  logic skid_clk;
+
+  sap_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (finish_done & ~output_take),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    output_fields <= skid_valid ? skid_fields : sounding_fields;
   end
 
-  always_ff @(posedge clk) begin
-    if (finish_done & ~output_take) begin
-      skid_data <= sounding;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_fields <= sounding_fields;
   end
 
 endmodule

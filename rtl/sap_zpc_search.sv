@@ -4,6 +4,7 @@
 
 module sap_zpc_search (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        entry_valid,
   output logic        entry_ready,
@@ -19,7 +20,7 @@ module sap_zpc_search (
   output logic [5:0]  rd_beam,
   output logic [4:0]  rd_slot,
   input  logic        rd_data_valid,
-  input  logic [63:0] rd_data,
+  input  logic [98:0] rd_data,
   output logic        sdg_valid,
   input  logic        sdg_ready,
   output logic [63:0] sdg_data
@@ -83,13 +84,22 @@ module sap_zpc_search (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flight_push) begin
-      flight[flight_write] <= '{truncated: entry_truncated,
-                                ping:      entry_ping,
-                                beam:      entry_beam,
-                                t0:        entry_t0,
-                                len:       entry_len};
+  for (genvar k = 0; k < 2; k++) begin : g_flight
+    logic slot_clk;
+
+    sap_clock_gate u_slot_gate (
+      .clk       (clk),
+      .enable    (flight_push & (flight_write == 1'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      flight[k] <= '{truncated: entry_truncated,
+                     ping:      entry_ping,
+                     beam:      entry_beam,
+                     t0:        entry_t0,
+                     len:       entry_len};
     end
   end
 
@@ -117,11 +127,20 @@ module sap_zpc_search (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic address_clk;
+
+  sap_clock_gate u_address_gate (
+    .clk       (clk),
+    .enable    (start | read_issue),
+    .scan_en   (scan_en),
+    .gated_clk (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (start) begin
       rd_beam <= entry_beam;
       rd_slot <= entry_slot0;
-    end else if (read_issue) begin
+    end else begin
       rd_slot <= rd_slot + 5'd1;
     end
   end
@@ -180,6 +199,7 @@ module sap_zpc_search (
 
   sap_zpc_sums u_sums (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .in_valid    (phase_valid),
     .in_last     (phase_last),
@@ -201,6 +221,7 @@ module sap_zpc_search (
 
   sap_zpc_fit u_fit (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst_n          (rst_n),
     .in_valid       (fit_in_valid),
     .in_ready       (fit_in_ready),

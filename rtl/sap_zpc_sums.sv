@@ -4,6 +4,7 @@
 
 module sap_zpc_sums (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               in_valid,
   input  logic               in_last,
@@ -43,10 +44,20 @@ module sap_zpc_sums (
   end
 
   // The first sample steps from zero, so that u_0 = phi_0
+  logic phase_clk;
+
+  sap_clock_gate u_phase_gate (
+    .clk       (clk),
+    .enable    (in_valid),
+    .scan_en   (scan_en),
+    .gated_clk (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk) begin
+    phase_previous <= in_phase;
+  end
+
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      phase_previous <= in_phase;
-    end
     step <= entry_start ? in_phase : in_phase - phase_previous;
   end
 
@@ -90,8 +101,17 @@ module sap_zpc_sums (
   assign curvature     = step - step_previous;
   assign weight_addend = curvature[15] ? 17'(curvature) : ~17'(curvature);
 
-  always_ff @(posedge clk) begin
-    if (step_valid) begin
+  logic step_clk;
+
+  sap_clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (step_valid),
+    .scan_en   (scan_en),
+    .gated_clk (step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
+    begin
       step_previous <= step;
       unwrapped     <= step_first ? 21'(step) : unwrapped + 21'(step);
       if (!step_first && sample_index[1]) begin
@@ -113,8 +133,17 @@ module sap_zpc_sums (
 
   assign running_next = sum_u + 25'(unwrapped);
 
-  always_ff @(posedge clk) begin
-    if (unwrap_valid) begin
+  logic sums_clk;
+
+  sap_clock_gate u_sums_gate (
+    .clk       (clk),
+    .enable    (unwrap_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk) begin
+    begin
       if (unwrap_first) begin
         sum_u       <= 25'(unwrapped);
         sum_running <= 28'(unwrapped);

@@ -77,7 +77,7 @@ set stages [list \
     [data_pins_of {u_series_store.rd_data\[*}] \
   cross   "merge register to cross-product register" \
     [get_cells -quiet {u_series_store.rd_data\[*}] \
-    [data_pins_of {u_search.u_cross.product_ii* u_search.u_cross.product_qq* u_search.u_cross.product_qi* u_search.u_cross.product_iq*}]]
+    [data_pins_of {u_search.u_cross.product_k1* u_search.u_cross.product_k2* u_search.u_cross.product_k3*}]]
 
 lappend lines [format "%-8s %-42s %6s %9s %10s  %s" stage between starts "ends met" "slack (ns)" "worst path"]
 

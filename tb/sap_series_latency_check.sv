@@ -17,10 +17,9 @@ module sap_series_latency_check #(
   input logic [5:0]  read_beam,
   input logic [4:0]  read_slot,
   input logic        product_valid,
-  input logic [31:0] product_ii,
-  input logic [31:0] product_qq,
-  input logic [31:0] product_qi,
-  input logic [31:0] product_iq
+  input logic [32:0] product_k1,
+  input logic [32:0] product_k2,
+  input logic [32:0] product_k3
 );
 
   typedef struct {
@@ -56,25 +55,24 @@ module sap_series_latency_check #(
       written[i] = 1'b0;
   end
 
-  function automatic logic [127:0] products_of(logic [63:0] word);
+  // The three products of a * conj(b) that the cross-product register holds
+  function automatic logic [98:0] products_of(logic [63:0] word);
     logic signed [15:0] a_i;
     logic signed [15:0] a_q;
     logic signed [15:0] b_i;
     logic signed [15:0] b_q;
-    logic signed [31:0] ii;
-    logic signed [31:0] qq;
-    logic signed [31:0] qi;
-    logic signed [31:0] iq;
+    logic signed [32:0] k1;
+    logic signed [32:0] k2;
+    logic signed [32:0] k3;
 
     a_i = word[15:0];
     a_q = word[31:16];
     b_i = word[47:32];
     b_q = word[63:48];
-    ii  = a_i * b_i;
-    qq  = a_q * b_q;
-    qi  = a_q * b_i;
-    iq  = a_i * b_q;
-    return {ii, qq, qi, iq};
+    k1  = 33'(b_i) * (33'(a_i) + 33'(a_q));
+    k2  = 33'(a_i) * (33'(b_i) + 33'(b_q));
+    k3  = 33'(a_q) * (33'(b_i) - 33'(b_q));
+    return {k1, k2, k3};
   endfunction
 
   function automatic void report(string message);
@@ -106,7 +104,7 @@ module sap_series_latency_check #(
         end else begin
           head    = pending.pop_front();
           latency = cycle - head.cycle;
-          if (head.known && {product_ii, product_qq, product_qi, product_iq} !== products_of(head.word))
+          if (head.known && {product_k1, product_k2, product_k3} !== products_of(head.word))
             report($sformatf("beam %0d slot %0d issued at cycle %0d: the cross-product register holds another word",
                              head.address[10:5], head.address[4:0], head.cycle));
           else if (head.known)
@@ -175,8 +173,7 @@ bind sap_sector sap_series_latency_check u_series_latency_check (
   .read_beam     (series_read_beam),
   .read_slot     (series_read_slot),
   .product_valid (u_search.u_cross.product_valid),
-  .product_ii    (u_search.u_cross.product_ii),
-  .product_qq    (u_search.u_cross.product_qq),
-  .product_qi    (u_search.u_cross.product_qi),
-  .product_iq    (u_search.u_cross.product_iq)
+  .product_k1    (u_search.u_cross.product_k1),
+  .product_k2    (u_search.u_cross.product_k2),
+  .product_k3    (u_search.u_cross.product_k3)
 );
