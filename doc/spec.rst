@@ -64,7 +64,13 @@ In ``func`` both clocks run at their functional rates with ``scan_en`` and
 ``test_mode`` are 1, and only shift paths are timed. Every flip-flop is a scan
 flip-flop. A chain holds flip-flops of one clock only and at most 600 of them.
 Clock gates are ``sg13g2_slgcp_1`` cells inside the wrapper
-``sap_clock_gate``, with the test enable driven by ``scan_en``.
+``sap_clock_gate``, with the test enable driven by ``scan_en``. A wide register
+group that loads on one enable sits behind a gate of its
+own instead of a hold multiplexer: each search queue stage, each shading row,
+the weight generator's step registers, each lane's accumulators and beam
+outputs, and the wide groups of the fit, the sums, the search, the detector
+and the configuration block. A gate whose registers have a reset value also
+opens during reset.
 
 Resets
 ------
@@ -274,8 +280,13 @@ at most once per ping. Every ping therefore gives exactly 64 queue entries per
 sector, and none is given between reset and the first strobe.
 
 A queue entry holds the kind (detected or no detection), the truncation flag,
-the beam, the ping number, slot0, t0 and len. The search queue holds 64
-entries. In normal processing at most one entry is queued per beam slot and the
+the beam, slot0, t0, len and one run bit in place of the ping number. Because
+a ping gives exactly 64 consecutive entries and the queue holds 64, it never
+holds entries of more than two pings. The run bit flips at the tail when a
+pushed entry's ping differs from the one before, and two registers hold the
+ping of each run, so the head reads its ping from the register of its run.
+Both registers change only on a push that the queue accepts. The search queue
+holds 64 entries. In normal processing at most one entry is queued per beam slot and the
 search drains an entry in at most 40 cycles, and the sweeps wait for space, so
 the queue cannot overflow. A sticky status bit records an overflow, should one
 occur.
@@ -302,8 +313,8 @@ Edge after address reg.  Register
 0                        address register, with the bank select
 1                        SRAM address latch (read access)
 2                        bank output register, one per bank, at its data pins
-3                        merge register, selected by the bank select delayed by two
-4                        cross-product register (four 32-bit partial products)
+3                        merge register, selected by the bank select delayed by two, with three sums
+4                        cross-product register (three 33-bit products)
 ======================== ==========================================================
 
 The 1024x64 macro's clock-to-output time is 7.27 to 7.58 ns at the slow
@@ -331,8 +342,15 @@ Stage Path                                                Ends   Slack (ns)
 ===== =================================================== ====== ===========
 
 The bank output registers hold the least margin because of the macro's
-clock-to-output time, and the cross-product register because of the 16-bit
+clock-to-output time, and the cross-product register because of the
 multipliers ahead of it.
+
+The cross product of a beam pair is ``a * conj(b)``, taken with three real
+products ``k1 = b_i * (a_i + a_q)``, ``k2 = a_i * (b_i + b_q)`` and
+``k3 = a_q * (b_i - b_q)``, so that its real part is ``k1 - k3`` and its
+imaginary part ``k1 - k2``, exactly as with four products. The three 17-bit
+sums are formed ahead of the merge register, whose stage has the margin, and
+the merge register holds ``a_i``, ``a_q``, ``b_i`` and the sums (99 bits).
 
 Zero-phase-crossing search
 --------------------------
