@@ -449,3 +449,63 @@ J5.
      - The README says that release 1.1 rebuilds from its commit and that
        its sign-off compares the locked files of that release.
      - README, section Release 2.0
+
+The recovery's plan (its RTL changes and the floorplans at the new size)
+was then read by a reviewer with no part in it, against the same rules and
+the plan's trial RTL, which gave K1 to K4. The queue run bit, the single
+pipeline stage, the gated register groups, the arithmetic identities, the
+shared detector fields and the floorplans at the new outline were worked
+through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The changes that keep every port cycle-exact give about 9 to 12%,
+       not 15%. Only a shorter search queue reaches 15%, and it delivers
+       each sounding earlier: with a depth of 32, a store that
+       ``snd_tready`` empties within those 32 cycles keeps ping k+2, which
+       release 1.1 drops, so ``DROPPED`` counts differently.
+     - serious
+     - The queue keeps its depth. The shortfall stands open with its
+       attempts and causes in the recovery's record, and a further attempt
+       on the queue's storage follows.
+     - run 22 and the README's open table
+   * - K2
+     - The cross product's three-product form was set aside because the
+       series-latency checker compares four products, but the checker is
+       not locked. Its 17-bit pre-adders take 2.64 ns, and the product
+       stage has +1.400 ns.
+     - moderate
+     - The cross product takes three products, the sums are formed ahead
+       of the merge register (35 flops more, about 4,300 um2 saved net),
+       and the checker compares the three products.
+     - ``make series-latency series-latency-fails``, ``make
+       series-stages``
+   * - K3
+     - Two entries of ping B lost to an overflow let ping C's first push
+       take the run register of ping A while A's last entry waits at the
+       head, which is then reported as ping C. The run registers also
+       changed on a push that the full queue dropped.
+     - minor
+     - The run registers change only on a push that the queue accepts, and
+       the specification states that the run bit holds only while no entry
+       is lost (an overflow is recorded by its sticky bit).
+     - bench runs ``ping_edges`` and ``backpressure`` (the run-bit mutant
+       fails them)
+   * - K4
+     - The partition's worst hold path moved to ``cfg_*`` into the
+       configuration request registers, now behind a clock gate whose
+       branch arrives 0.086 ns after the port's reference clock: +0.081 to
+       +0.085 ns in the trial, against +0.088 ns in flat timing of release
+       1.1.
+     - minor
+     - Flat timing judges the paths across the partition's edge at the
+       fast corner.
+     - ``make flat-timing`` in run 22

@@ -285,8 +285,11 @@ a ping gives exactly 64 consecutive entries and the queue holds 64, it never
 holds entries of more than two pings. The run bit flips at the tail when a
 pushed entry's ping differs from the one before, and two registers hold the
 ping of each run, so the head reads its ping from the register of its run.
-Both registers change only on a push that the queue accepts. The search queue
-holds 64 entries. In normal processing at most one entry is queued per beam slot and the
+Both registers change only on a push that the queue accepts. The pings are
+right only while no entry is lost, since two lost entries of one ping would
+let a third ping's run take the register of an entry still queued; the queue
+cannot overflow (below), and its sticky status bit would record it. The
+search queue holds 64 entries. In normal processing at most one entry is queued per beam slot and the
 search drains an entry in at most 40 cycles, and the sweeps wait for space, so
 the queue cannot overflow. A sticky status bit records an overflow, should one
 occur.
