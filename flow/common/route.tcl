@@ -46,4 +46,24 @@ detailed_route -output_drc $reports/5_route.drc.rpt \
   -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_signal_layer
 
+# ============================================================================
+# Load repair on the detailed routes
+# ============================================================================
+
+# A repair buffer's single load 500 um away measured 359 fF in the sign-off's
+# extraction, over the 300 fF limit, where the global routes had estimated
+# 200 to 300 fF. The routed nets are extracted, repaired for load and slew,
+# and the touched nets routed again.
+extract_parasitics -ext_model_file $rcx_rules
+remove_fillers
+global_route -start_incremental
+repair_design -case_ports
+detailed_placement
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $reports/5_route.drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer $top_signal_layer
+
 save_stage 5_route
