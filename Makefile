@@ -280,10 +280,15 @@ sram-hold: $(RESULTS)/6_final.def
 ci-flow: place check-floorplan withdrawn equiv
 	$(MAKE) -s check-floorplan-fails
 
+# Macros, pins and straps off the plan, and a second chain cut by a gate
+# inside its segment; the first chain passes through a segment
 check-floorplan-fails: views
 	status=0; $(FLOORPLAN_CHECK) --floorplan tests/cases/floorplan_bad.def --placed tests/cases/floorplan_bad.def \
 	  > $(BUILD)/floorplan_bad.txt || status=$$?; test $$status -eq 1
 	grep -q '^FAIL  TopMetal1 straps over the height: 1 VDD, 2 VSS' $(BUILD)/floorplan_bad.txt
+	grep -q '^ok    chain 0: ends at scan_out\[0\]' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL  chain 1: ends at None' $(BUILD)/floorplan_bad.txt
+	grep -q '^FAIL  every flop in a chain (4 of 5)' $(BUILD)/floorplan_bad.txt
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
 
 # Every level from the checkout to GDS, its sign-off and the own checks,

@@ -573,7 +573,7 @@ def check_scan(check, placed, masters, settings):
         return 1 if re.match(r"sg13g2_buf_\d+$", master) else -1 if re.match(r"sg13g2_inv_\d+$", master) else 0
 
     def reached(net):
-        """Scan inputs and ports that a net reaches through buffers and inverters, with their polarity."""
+        """Scan inputs, plain flops' D pins and ports that a net reaches through buffers and inverters, with their polarity."""
         found, todo, done = [], [(net, 0)], set()
         while todo:
             net, inverted = todo.pop()
@@ -585,7 +585,7 @@ def check_scan(check, placed, masters, settings):
                 out = on_pin.get((inst, "X" if kind > 0 else "Y"))
                 if kind and out:
                     todo.append((out, inverted ^ (kind < 0)))
-                elif pin == "SCD" or inst == "PIN":
+                elif pin == "SCD" or inst == "PIN" or (pin == "D" and inst in plain):
                     found.append((inst, pin, inverted))
         return found
 
@@ -599,7 +599,10 @@ def check_scan(check, placed, masters, settings):
                 return pin
         return None
 
+    # A plain flop shifts through its D pin, in a segment behind a scan flop
     flops = {name for name, c in components.items() if "SCD" in masters.get(c["master"], {}).get("pins", {})}
+    plain = {name for name, c in components.items()
+             if {"CLK", "D", "Q"} <= set(masters.get(c["master"], {}).get("pins", {})) and name not in flops}
     chains = int(settings["scan_chains"])
     first = int(settings.get("scan_first_chain", 0))
     limit = int(settings["scan_chain_limit"])
@@ -610,7 +613,8 @@ def check_scan(check, placed, masters, settings):
         end = None
         while net is not None:
             ahead = reached(net)
-            scan = [inst for inst, pin, inverted in ahead if pin == "SCD" and inst in flops and inst not in seen and not inverted]
+            scan = [inst for inst, pin, inverted in ahead
+                    if (pin == "SCD" and inst in flops or pin == "D" and inst in plain) and inst not in seen and not inverted]
             ports = [pin for inst, pin, inverted in ahead
                      if inst == "PIN" and pin.startswith(settings["scan_out_port"] + "[") and not inverted]
             if len(scan) != 1:
@@ -623,7 +627,7 @@ def check_scan(check, placed, masters, settings):
         check.expect(0 < len(members) <= limit, f"chain {index}: {len(members)} flops, at most {limit}")
         check.expect(len(roots) == 1 and None not in roots, f"chain {index}: one clock ({', '.join(sorted(map(str, roots)))})")
         check.expect(end == f"{settings['scan_out_port']}[{index}]", f"chain {index}: ends at {end}")
-    check.expect(len(seen) == len(flops), f"every scan flop in a chain ({len(seen)} of {len(flops)})")
+    check.expect(len(seen) == len(flops | plain), f"every flop in a chain ({len(seen)} of {len(flops | plain)})")
 
 
 def main():
