@@ -163,15 +163,17 @@ handoff-record:
 # Failing case
 # ============================================================================
 
-# The second chain of the case is cut between its flops, so the table must
-# not be written, and the first chain must still be traced
+# The second chain of the case is cut between its flops and the third inside
+# its segment, so the table must not be written, and the first chain must
+# still be traced through its segment
 handoff-chains-fails:
 	rm -f $(BUILD)/scan_chains_broken.table
 	status=0; python3 scripts/scan_chains.py --netlist tests/cases/scan_chains_broken.v --lef $(CELL_LEF) \
 	  --output $(BUILD)/scan_chains_broken.table > $(BUILD)/scan_chains_broken.txt || status=$$?; test $$status -eq 1
 	cat $(BUILD)/scan_chains_broken.txt
 	grep -q '^FAIL chain 1: breaks after cut' $(BUILD)/scan_chains_broken.txt
-	grep -q '^FAIL 1 of 4 scan flops on no chain' $(BUILD)/scan_chains_broken.txt
+	grep -q '^FAIL chain 2: breaks after body' $(BUILD)/scan_chains_broken.txt
+	grep -q '^FAIL 2 of 8 flops on no chain' $(BUILD)/scan_chains_broken.txt
 	! grep '^FAIL chain 0' $(BUILD)/scan_chains_broken.txt
 	test ! -e $(BUILD)/scan_chains_broken.table
 

@@ -5,10 +5,12 @@
 """Usage: scan_chains.py --netlist NETLIST --lef LEF... [--block CELL=TABLE]... [--output TABLE]
 
 Every chain is traced from its scan-in port to a scan-out port through the
-flops' SCD and Q pins and the buffers between them. A block whose own table
-is given is passed from its scan-in pin to the scan-out pin of the same
-chain. Exit 0 with the table written, 1 when a chain can't be traced or a
-scan flop lies on no chain, 2 when an input can't be read.
+scan flops' SCD and Q pins and the buffers between them. A plain flop is
+entered at its D pin, as the next stage of a shift segment behind a scan
+flop, and counts in the chain's length. A block whose own table is given is
+passed from its scan-in pin to the scan-out pin of the same chain. Exit 0
+with the table written, 1 when a chain can't be traced or a flop lies on no
+chain, 2 when an input can't be read.
 """
 
 import argparse
@@ -272,8 +274,12 @@ class Tracer:
         outputs = {pin for pin, direction in macro.items() if direction == "OUTPUT"}
         return inputs, outputs
 
-    def is_flop(self, name):
+    def is_scan_flop(self, name):
         return "SCD" in self.netlist.macros[self.netlist.cells[name]]
+
+    def is_plain_flop(self, name):
+        macro = self.netlist.macros[self.netlist.cells[name]]
+        return {"CLK", "D", "Q"} <= set(macro) and "SCD" not in macro
 
     def repeater_output(self, name):
         """The output of a buffer (A to X) or an inverter (A to Y), and whether it inverts."""
@@ -284,7 +290,7 @@ class Tracer:
         return self.netlist.pins[name].get(pin), pin == "Y"
 
     def next_stops(self, net):
-        """Flop SCD pins, block scan-in pins and scan-out ports behind a net and its repeaters."""
+        """Scan flops' SCD pins, plain flops' D pins, block scan-in pins and scan-out ports behind a net and its repeaters."""
         stops, pending, seen = [], [(net, False)], set()
         while pending:
             current, inverted = pending.pop()
@@ -295,8 +301,11 @@ class Tracer:
                 if name == PORT:
                     if self.scan_out.fullmatch(pin):
                         stops.append(("port", pin, None, inverted))
-                elif self.is_flop(name):
+                elif self.is_scan_flop(name):
                     if pin == "SCD":
+                        stops.append(("flop", name, None, inverted))
+                elif self.is_plain_flop(name):
+                    if pin == "D":
                         stops.append(("flop", name, None, inverted))
                 elif self.netlist.cells[name] in self.blocks:
                     if pin in self.blocks[self.netlist.cells[name]]:
@@ -385,10 +394,10 @@ class Tracer:
             row = self.chain(port, visited, faults)
             if row:
                 rows.append(row)
-        flops = [name for name in self.netlist.cells if self.is_flop(name)]
+        flops = [name for name in self.netlist.cells if self.is_scan_flop(name) or self.is_plain_flop(name)]
         loose = [name for name in flops if name not in visited]
         if loose:
-            faults.append(f"FAIL {len(loose)} of {len(flops)} scan flops on no chain, {loose[0]} the first")
+            faults.append(f"FAIL {len(loose)} of {len(flops)} flops on no chain, {loose[0]} the first")
         return rows, faults, len(flops)
 
 
