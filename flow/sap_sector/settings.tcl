@@ -75,6 +75,11 @@ set scan_out_port    scan_out
 # First stages of synchronizers, which end no chain
 set sync_first_stage {*reset_sync*stage1* *sync2*stage1*}
 
+# Shift registers that scan through their own D pins, by flop name. Each of
+# the search queue's columns shifts from its tail to its head while scan
+# enable opens every stage's clock gate, so only the tail needs a scan flop.
+set scan_segments    {u_search_queue.g_stage*.held*}
+
 # ============================================================================
 # Placement
 # ============================================================================

@@ -109,6 +109,9 @@ set scan_out_port    scan_out
 # First stages of synchronizers, which end no chain
 set sync_first_stage {*_sync.stage1*}
 
+# Shift registers that scan through their own D pins: none
+set scan_segments    {}
+
 # ============================================================================
 # Placement
 # ============================================================================
