@@ -79,7 +79,7 @@ endef
 COMMON    := flow/common/setup.tcl tools/tools.mk $(wildcard flow/$(BLOCK)/*.tcl) $(VIEWS)/views.txt
 PNR_WORDS := $(TOOL_VERSIONS) threads $(THREADS)
 
-.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails withdrawn ci signoff own-checks clean \
+.PHONY: FORCE views synth size-units floorplan place cts route final eco ci-flow equiv check-floorplan check-floorplan-fails stitch-fails withdrawn ci signoff own-checks clean \
         check-bank-branch check-bank-branch-fails sram-hold
 
 # ============================================================================
@@ -279,6 +279,7 @@ sram-hold: $(RESULTS)/6_final.def
 
 ci-flow: place check-floorplan withdrawn equiv
 	$(MAKE) -s check-floorplan-fails
+	$(MAKE) -s stitch-fails
 
 # Macros, pins and straps off the plan, and a second chain cut by a gate
 # inside its segment; the first chain passes through a segment
@@ -290,6 +291,22 @@ check-floorplan-fails: views
 	grep -q '^FAIL  chain 1: ends at None' $(BUILD)/floorplan_bad.txt
 	grep -q '^FAIL  every flop in a chain (4 of 5)' $(BUILD)/floorplan_bad.txt
 	grep -c FAIL $(BUILD)/floorplan_bad.txt
+
+# A segment's stage fed through a gate, in a copy of the partition's first
+# placement, must stop the stitching
+STITCH_FAILS := $(BUILD)/stitch_fails
+
+stitch-fails: BLOCK   := sap_sector
+stitch-fails: RESULTS := $(STITCH_FAILS)
+stitch-fails: REPORTS := $(STITCH_FAILS)/reports
+stitch-fails: views
+	test -f $(BUILD)/sap_sector/3_1_global.odb || { echo "FAIL no $(BUILD)/sap_sector/3_1_global.odb"; exit 1; }
+	rm -rf $(STITCH_FAILS) && mkdir -p $(STITCH_FAILS)/reports
+	STITCH_CASE_SOURCE=$(BUILD)/sap_sector/3_1_global.odb $(call pnr_cmd,tests/cases/stitch_segment_bad.tcl,$(STITCH_FAILS)/case.log)
+	grep '^Case: ' $(STITCH_FAILS)/case.log
+	status=0; ( $(call pnr_cmd,flow/common/stitch.tcl,$(STITCH_FAILS)/stitch.log) ) > /dev/null || status=$$?; test $$status -ne 0
+	grep -E "stitch: .* has no scan input, and its D pin is not driven straight from a flop's Q" $(STITCH_FAILS)/stitch.log
+	test ! -e $(STITCH_FAILS)/3_2_stitch.odb
 
 # Every level from the checkout to GDS, its sign-off and the own checks,
 # one whole sign-off at a time
