@@ -93,7 +93,9 @@ repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports $scan_enable]
 unset_case_analysis [get_ports $test_mode]
 memory_hold_uncertainty 1
+segment_hold_exemption 1
 repair_timing -hold -hold_margin $hold_margin
+segment_hold_exemption 0
 memory_hold_uncertainty 0
 set_case_analysis 0 [get_ports $scan_enable]
 set_case_analysis 0 [get_ports $test_mode]

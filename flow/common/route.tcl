@@ -27,7 +27,9 @@ global_route -start_incremental
 repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 memory_hold_uncertainty 1
+segment_hold_exemption 1
 repair_timing -hold -hold_margin $hold_margin
+segment_hold_exemption 0
 memory_hold_uncertainty 0
 detailed_placement
 global_route -end_incremental

@@ -134,3 +134,36 @@ proc memory_hold_uncertainty {on} {
     unset_clock_uncertainty -hold [get_pins $pins]
   }
 }
+
+# ============================================================================
+# Hold into segment stages
+# ============================================================================
+
+# A segment's plain flop takes its D straight from the Q of the stage before,
+# whose clock gate hangs beside its own, and holds with about 0.1 ns to spare
+# and no cell at all. That is just short of the block's hold margin, at which
+# every stage of the search queue took a hold cell. Hold repair leaves such a
+# net alone where its slack reaches the settings' smaller margin for segments.
+proc segment_hold_exemption {on} {
+  global segment_hold_margin scan_twins segment_exempt_nets
+  if {![info exists segment_hold_margin]} return
+  if {!$on} {
+    foreach net $segment_exempt_nets { $net setDoNotTouch 0 }
+    set segment_exempt_nets {}
+    return
+  }
+  set segment_exempt_nets {}
+  set stages 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni [dict keys $scan_twins]} continue
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    incr stages
+    set slack [get_property [get_pins "[get_full_name [get_cells [$inst getName]]]/D"] slack_min]
+    if {$slack >= $segment_hold_margin} {
+      $net setDoNotTouch 1
+      lappend segment_exempt_nets $net
+    }
+  }
+  puts "Hold: [llength $segment_exempt_nets] of $stages segment stages reach $segment_hold_margin ns and are left alone"
+}

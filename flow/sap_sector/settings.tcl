@@ -94,6 +94,10 @@ set place_seed       1
 set setup_margin     0.0
 set hold_margin      0.1
 
+# Hold repair leaves a scan segment's stage alone where its slack reaches
+# this margin (setup.tcl)
+set segment_hold_margin 0.05
+
 # The memories' inputs are repaired against 0.15 ns of hold uncertainty
 # instead of 0.05 ns. With the clock's own 0.05 ns they ended at +0.011 ns
 # in sign-off, the late bank branches and a 0.32 ns hold time leaving them
