@@ -704,6 +704,15 @@ placement. ``make handoff`` traces every chain in the final netlists and
 writes a table of each chain's clock, length, ports and first and last
 flip-flop.
 
+Each ``held`` column of a partition's search queue is one scan segment. With
+``scan_en`` at 1 every stage's clock gate is open, so the column shifts from
+its tail (stage 63) to its head (stage 0) through its own D pins: only the
+tail is a scan flip-flop, the 63 stages behind it stay ``sg13g2_dfrbpq_1``,
+and a chain enters the column at the tail's scan input and leaves it at the
+head's output. Stitching stops on a segment that is not such a shift path,
+and every chain check counts a segment's flip-flops in its chain, which then
+holds 384 to 448 flip-flops.
+
 Throughput
 ==========
 
