@@ -61,8 +61,9 @@ Modes
 
 In ``func`` both clocks run at their functional rates with ``scan_en`` and
 ``test_mode`` at 0. In ``shift`` both clocks run at 25 MHz, ``scan_en`` and
-``test_mode`` are 1, and only shift paths are timed. Every flip-flop is a scan
-flip-flop. A chain holds flip-flops of one clock only and at most 600 of them.
+``test_mode`` are 1, and only shift paths are timed. Every flip-flop is on a
+scan chain, and every one is a scan flip-flop but for the body stages of the
+search queue, which shift through their data pins (section Scan). A chain holds flip-flops of one clock only and at most 600 of them.
 Clock gates are ``sg13g2_slgcp_1`` cells inside the wrapper
 ``sap_clock_gate``, with the test enable driven by ``scan_en``. A wide register
 group that loads on one enable sits behind a gate of its
@@ -696,8 +697,8 @@ VSS        0.042%            0.084%            0.126%            2%
 Scan
 ----
 
-Each partition has 12 scan chains of 462 or 463 flip-flops. The top's own
-logic has 8 chains, seven on ``core_clk`` (187 or 188 flip-flops) and the
+Each partition has 12 scan chains that hold its 5,077 flip-flops. The top's own
+logic has 8 chains, seven on ``core_clk`` (189 or 190 flip-flops) and the
 last on ``reg_clk`` (86), each of one clock and at most 600 flip-flops. The partitions' chains pass to the top's
 scan ports unregistered. Chains are stitched by placement after a first global
 placement. ``make handoff`` traces every chain in the final netlists and
