@@ -307,6 +307,12 @@ stitch-fails: views
 	status=0; ( $(call pnr_cmd,flow/common/stitch.tcl,$(STITCH_FAILS)/stitch.log) ) > /dev/null || status=$$?; test $$status -ne 0
 	grep -E "stitch: .* has no scan input, and its D pin is not driven straight from a flop's Q" $(STITCH_FAILS)/stitch.log
 	test ! -e $(STITCH_FAILS)/3_2_stitch.odb
+	rm -f $(STITCH_FAILS)/3_1_global.odb
+	STITCH_CASE_SOURCE=$(BUILD)/sap_sector/3_1_global.odb $(call pnr_cmd,tests/cases/stitch_gate_enable_bad.tcl,$(STITCH_FAILS)/case_enable.log)
+	grep '^Case: ' $(STITCH_FAILS)/case_enable.log
+	status=0; ( $(call pnr_cmd,flow/common/stitch.tcl,$(STITCH_FAILS)/stitch_enable.log) ) > /dev/null || status=$$?; test $$status -ne 0
+	grep -E "stitch: .* don't shift on one clock that scan enable opens" $(STITCH_FAILS)/stitch_enable.log
+	test ! -e $(STITCH_FAILS)/3_2_stitch.odb
 
 # Every level from the checkout to GDS, its sign-off and the own checks,
 # one whole sign-off at a time

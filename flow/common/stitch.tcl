@@ -61,6 +61,36 @@ proc remove_dead_driver {net} {
   }
 }
 
+# The input port from which a pin is fed through buffers and pairs of
+# inverters alone, so that a gate or an odd inversion on the way counts as
+# no connection. Repair buffers scan enable with inverter pairs.
+proc buffered_port {iterm} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inversions % 2 ? "" : [$bterm getName]}]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* $master]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
 # The clock net on which a flop shifts: the input of its clock gate where
 # that gate opens on scan enable, its own clock net where no gate drives it,
 # and none where a gate stays shut
@@ -72,7 +102,7 @@ proc shift_clock {inst} {
     set gate [$iterm getInst]
     if {[$gate findITerm GCLK] eq "NULL"} break
     set enable [$gate findITerm SCE]
-    if {$enable eq "NULL" || [root_port $enable] ne $scan_enable} { return "" }
+    if {$enable eq "NULL" || [buffered_port $enable] ne $scan_enable} { return "" }
     return [[[$gate findITerm CLK] getNet] getName]
   }
   return [$net getName]
