@@ -509,3 +509,45 @@ through and found sound.
      - Flat timing judges the paths across the partition's edge at the
        fast corner.
      - ``make flat-timing`` in run 22
+
+The third attempt of the recovery changes the scan architecture: the search
+queue's body stages stay plain flip-flops that shift through their data
+pins. It was read by a reviewer with no part in it, which gave L1 to L3.
+Shift, capture, chain rules, fault coverage and equivalence were worked
+through and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - Hold repair leaves a segment stage alone where its slack reaches
+       0.05 ns, but 77 stage inputs end below that after routing, the worst
+       +0.032 ns at the fast corner (``g_stage[62].held[0]`` to
+       ``g_stage[61].held[0]``), and no flow step checks them again.
+     - moderate
+     - Open. The sign-off's hold check holds them at 0 ns and passes; a
+       recheck of the left stages after routing, with repair of any below
+       0.05 ns, is to follow.
+     - sign-off slack of run 22 (+0.032 ns)
+   * - L2
+     - A stage gate whose test enable comes through one inverter stays shut
+       in shift, yet stitching accepted it, since its search for scan_en
+       passed any cell.
+     - minor
+     - The test enable must reach scan_en through buffers and an even
+       number of inverters, and the case stops stitching.
+     - ``make stitch-fails`` in CI
+   * - L3
+     - The specification said that every flip-flop is a scan flip-flop, and
+       the hand-off chain tables do not say that some chains hold plain
+       flip-flops that shift only while scan_en opens their gates.
+     - minor
+     - The specification states the segments. The chain tables' note for
+       the test engineer is to follow with the hand-off of release 2.0.
+     - specification, section Scan; the hand-off of release 2.0

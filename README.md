@@ -64,6 +64,7 @@ partitions (section Release 2.0 below). Nothing of it is signed off yet.
 | Item | State |
 |---|---|
 | placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
+| release 2.0 | the recovered partition (568,098 um2 routed, 15.2% below release 1.1) and the top laid out around it reach GDS, and the sign-off's slack, electrical, clock, placement and routing checks pass on both levels (run 22); the RTL freeze, the outline goals, the whole sign-off and the hand-off of release 2.0 are still to come |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 
 ## Release 2.0 (in work)
@@ -89,6 +90,25 @@ hand-off's SPEF does. On release 1.1's partition the slow view's worst setup
 slack is then 1.361 ns, the sign-off's figure (1.291 ns with the router's
 own extraction before), and flat timing of release 1.0.1's top gives setup
 +1.367 ns and hold +0.085 ns.
+
+Three attempts at the recovery have landed (run 22). The first takes
+registers and arithmetic out of the RTL while every port stays the same in
+every cycle: whole products in the MAC lanes, clock gates in place of hold
+multiplexers on wide register groups, a run bit in place of the ping in
+each search queue stage, one pipeline stage less ahead of the lanes, whole
+shading products, shared detector fields and a cross product of three real
+products. The second gives the partition's clock tree leaves of
+`sg13g2_buf_2` spanning up to 100 um. The third keeps the search queue's
+body stages as plain flip-flops that shift through their data pins in scan,
+so only each column's tail is a scan flip-flop and every flip-flop is still
+on a chain. Together they bring the partition's routed standard-cell area
+from 669,915 to 568,098 um2 (15.2% less, against the target of at most
+569,400 um2) and its synthesized area from 537,463 to 470,298 um2. Both
+levels reach GDS at the new outlines (partition 1,250.40 x 1,655.64 um, top
+5,261.76 x 2,630.88 um). A shorter search queue was not taken, since it
+delivers soundings earlier, which ports would see (design review K1). No
+whole sign-off has run on these layouts yet; the RTL freeze, the
+configurations' outline goals and the release run follow.
 
 Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
 makes the ECO). Its sign-off compares the project with the locked files of
