@@ -31,7 +31,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 19  both levels, release 1.1         sign-off    +1.361   0      +0.094 -        0     669,915      r19_release_signoff.rst
 20  sap_sector, area by class        GDS         +1.361   0      +0.094 -        0     669,915      r20_area_by_class.rst
 21  both, outlines 0 to 25% smaller  placement   +1.050   0      -      -        -     -            r21_outline_trials.rst
-22  sap_sector, area recovery       GDS         +1.173   0      +0.032 -        0     568,098      r22_area_recovery.rst
+22  sap_sector, area recovery        GDS         +1.173   0      +0.032 -        0     568,098      r22_area_recovery.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
