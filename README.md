@@ -218,6 +218,8 @@ enables, the GDS count, the chain tracing, the hand-off constraints and the
 manifest comparison, `signoff run --early` on both levels, and the handover
 case (`make handover-case handover-case-fails`), and ends with a count of
 passed and failed checks.
+On a clean clone of commit `2089621` with an empty HOME and unbuffered
+Python output it passed 26 of 26 in 799 s.
 
 Which check runs where: CI runs the function checks of both configurations
 and the flow up to placement; the layouts, the whole sign-off of each level
