@@ -111,3 +111,17 @@ scheme = "other"
 from   = ["core_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes the reset from its port, held by the tester during shift"
+
+# ----------------------------------------------------------------------------
+# Outline of the frozen RTL
+# ----------------------------------------------------------------------------
+
+# Outline at 53% starting utilization of release 2.0's frozen RTL, derived
+# as 1,250.40 x 1,655.64 um (2,070,212 um2) from 470,298 um2 of cells and
+# 627,870 um2 of macros; the figure is the layout's bounding box. The range
+# catches a change of the netlist's area of about 0.7% either way, beside the
+# locked maximum that keeps the outline from growing.
+[[goal]]
+figure = "die_area_um2"
+min    = 2055000
+max    = 2085000

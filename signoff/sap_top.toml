@@ -134,3 +134,17 @@ scheme = "other"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes each reset from its port, held by the tester during shift"
+
+# ----------------------------------------------------------------------------
+# Outline of the frozen RTL
+# ----------------------------------------------------------------------------
+
+# Outline at 2:1 around four partitions of release 2.0's outline, channels,
+# corridor and keep-out, derived as 5,261.76 x 2,630.88 um (13,843,059 um2);
+# the figure is the layout's bounding box. The range follows a partition
+# outline within its own range, beside the locked maximum that keeps the
+# outline from growing.
+[[goal]]
+figure = "die_area_um2"
+min    = 13740000
+max    = 13940000
