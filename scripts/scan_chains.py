@@ -7,8 +7,10 @@
 Every chain is traced from its scan-in port to a scan-out port through the
 scan flops' SCD and Q pins and the buffers between them. A plain flop is
 entered at its D pin, as the next stage of a shift segment behind a scan
-flop, and counts in the chain's length. A block whose own table is given is
-passed from its scan-in pin to the scan-out pin of the same chain. Exit 0
+flop, and counts in the chain's length; the column "plain" counts those
+flops, which shift only while scan enable opens the clock gates in front of
+them. A block whose own table is given is passed from its scan-in pin to the
+scan-out pin of the same chain, with its own length and plain count. Exit 0
 with the table written, 1 when a chain can't be traced or a flop lies on no
 chain, 2 when an input can't be read.
 """
@@ -20,7 +22,10 @@ from pathlib import Path
 
 TOKEN = re.compile(r"//[^\n]*|/\*.*?\*/|\\(\S+)|([A-Za-z_][\w$]*)|(\d+'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+)|(\S)", re.S)
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
-COLUMNS = ("chain", "clock", "length", "scan-in", "scan-out", "first flop", "last flop")
+COLUMNS = ("chain", "clock", "length", "plain", "scan-in", "scan-out", "first flop", "last flop")
+NOTE = ("# plain: flops on the chain without a scan input, entered at their D pin behind\n"
+        "# the stage before them; they shift only while scan_en opens the clock gates\n"
+        "# that feed them, so a chain shifts only with scan_en held high\n")
 PORT = "<port>"
 MAX_DEPTH = 64
 
@@ -70,10 +75,11 @@ def read_table(path):
         raise CannotRun(f"{path} is no chain table")
     for line in body[1:]:
         fields = line.split()
-        if len(fields) != 7 or not fields[2].isdigit():
+        if len(fields) != len(COLUMNS) or not fields[2].isdigit() or not fields[3].isdigit():
             raise CannotRun(f"{path}: unparsed line {line!r}")
-        chain, clock, length, scan_in, scan_out, first, last = fields
-        rows[scan_in] = {"clock": clock, "length": int(length), "scan_out": scan_out, "first": first, "last": last}
+        chain, clock, length, plain, scan_in, scan_out, first, last = fields
+        rows[scan_in] = {"clock": clock, "length": int(length), "plain": int(plain),
+                         "scan_out": scan_out, "first": first, "last": last}
     if not rows:
         raise CannotRun(f"{path} holds no chain")
     return rows
@@ -336,7 +342,7 @@ class Tracer:
 
     def chain(self, port, visited, faults):
         index = int(self.scan_in.fullmatch(port)[1])
-        net, length, first, last, clocks = port, 0, None, port, set()
+        net, length, plain, first, last, clocks = port, 0, 0, None, port, set()
         for _ in range(len(self.netlist.cells) + 1):
             stops = self.next_stops(net)
             if not stops:
@@ -357,7 +363,7 @@ class Tracer:
                 if len(clocks) != 1:
                     faults.append(f"FAIL chain {index}: clocked by {', '.join(sorted(map(str, clocks)))}")
                     return None
-                return [str(index), clocks.pop(), str(length), port, name, first, last]
+                return [str(index), clocks.pop(), str(length), str(plain), port, name, first, last]
             stop = name if kind == "flop" else f"{name}/{pin}"
             if stop in visited:
                 faults.append(f"FAIL chain {index}: comes back to {stop}, already on chain {visited[stop]}")
@@ -368,6 +374,7 @@ class Tracer:
                 first = first or name
                 last = name
                 length += 1
+                plain += 0 if self.is_scan_flop(name) else 1
                 net = self.netlist.pins[name].get("Q")
             else:
                 row = self.blocks[self.netlist.cells[name]][pin]
@@ -375,6 +382,7 @@ class Tracer:
                 first = first or f"{name}/{row['first']}"
                 last = f"{name}/{row['last']}"
                 length += row["length"]
+                plain += row["plain"]
                 net = self.netlist.pins[name].get(row["scan_out"])
             if net is None:
                 faults.append(f"FAIL chain {index}: {last} drives no net")
@@ -404,7 +412,7 @@ class Tracer:
 def layout(rows):
     widths = [max(len(row[column]) for row in [COLUMNS] + rows) for column in range(len(COLUMNS))]
     lines = ["  ".join(field.ljust(width) for field, width in zip(row, widths)).rstrip() for row in [COLUMNS] + rows]
-    return "\n".join(lines) + "\n"
+    return NOTE + "\n".join(lines) + "\n"
 
 
 # ============================================================================
@@ -446,7 +454,8 @@ def main():
     else:
         sys.stdout.write(text)
     lengths = sorted(int(row[2]) for row in rows)
-    print(f"PASS {netlist.module}: {len(rows)} chains over {sum(lengths)} flops ({flops} of its own), "
+    plain = sum(int(row[3]) for row in rows)
+    print(f"PASS {netlist.module}: {len(rows)} chains over {sum(lengths)} flops ({flops} of its own, {plain} plain), "
           f"lengths {lengths[0]} to {lengths[-1]}")
     return 0
 
