@@ -84,8 +84,11 @@ module sap_zpc_search (
     end
   end
 
+  // Each slot is a register of its own, behind its own gate, so that the
+  // pair is not read as a memory written on two clocks
   for (genvar k = 0; k < 2; k++) begin : g_flight
-    logic slot_clk;
+    logic          slot_clk;
+    flight_entry_t slot;
 
     sap_clock_gate u_slot_gate (
       .clk       (clk),
@@ -95,12 +98,14 @@ module sap_zpc_search (
     );
 
     always_ff @(posedge slot_clk) begin
-      flight[k] <= '{truncated: entry_truncated,
-                     ping:      entry_ping,
-                     beam:      entry_beam,
-                     t0:        entry_t0,
-                     len:       entry_len};
+      slot <= '{truncated: entry_truncated,
+                ping:      entry_ping,
+                beam:      entry_beam,
+                t0:        entry_t0,
+                len:       entry_len};
     end
+
+    assign flight[k] = slot;
   end
 
   // --------------------------------------------------------------------------

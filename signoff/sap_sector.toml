@@ -98,6 +98,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
 
+# The partition drives the sounding word's handover and sector fields and
+# its reserved bits as 0 (Cromerel-SAP Interface Specification, section
+# Sounding word); the top fills in the first two
+[[allow]]
+what   = "constant_output"
+names  = ["sdg_data[50]", "sdg_data[49]", "sdg_data[48]", "sdg_data[7]", "sdg_data[6]", "sdg_data[5]"]
+reason = "handover, sector and reserved bits of the sounding word, 0 at the partition by the interface specification"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
