@@ -67,6 +67,16 @@ to     = ["u_sector0.core_rst_n", "u_sector1.core_rst_n", "u_sector2.core_rst_n"
 modes  = ["func"]
 reason = "the partitions synchronize core_rst_n inside, checked by their own sign-off"
 
+# A partition drives these sounding-word bits from tie cells, so its timing
+# view gives them no arc and they read as asynchronous. They never change.
+[[crossing]]
+scheme = "other"
+from   = ["u_sector*.sdg_data[50]", "u_sector*.sdg_data[49]", "u_sector*.sdg_data[48]",
+          "u_sector*.sdg_data[7]", "u_sector*.sdg_data[6]", "u_sector*.sdg_data[5]"]
+to     = ["u_sounding_collect.hold_data"]
+modes  = ["func"]
+reason = "handover, sector and reserved bits that the partition ties to 0 by the interface specification"
+
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
