@@ -30,7 +30,7 @@ SEED            = 7031
 SECTOR_SPAN     = (52.0, 56.0, 55.0, 50.0)
 SECTOR_TILT     = (0.8, -0.4, 0.3, -0.9)
 DET_ON          = (0x01000, 0x01400, 0x00E00, 0x01000)
-DET_OFF         = (0x00800, 0x00A00, 0x00E00, 0x00600)
+DET_OFF         = (0x00300, 0x00A00, 0x00E00, 0x00600)
 DET_BLANK       = (2, 2, 0, 3)
 
 NADIR_TIME      = (2.4, 2.9)
@@ -170,6 +170,44 @@ def add_ring_down(ping, sector, k, half_a, half_b):
 def half_b_dropout(ping, sector, k):
     return ping == 1 and sector == 3 and k == 5
 
+
+# The last snapshot of ping 0 holds the gate of beam 48 in sector 0 open with a
+# weak pair. Its cross product equals half A, so n = 17, and CORDIC iteration 7
+# meets y = -1 exactly, where x may move by +1 only. The low DET_OFF of sector 0
+# keeps the pair inside the gate.
+WEAK_PAIR       = (-472, -403, 1, 0)
+WEAK_PAIR_BEAM  = 48
+
+
+def weak_pair_snapshot(ping, sector, k):
+    return ping == 0 and sector == 0 and k == SNAPSHOTS - 1
+
+
+# Element 0 has a real weight in every beam, so a change of element 0 moves
+# one beam to an exact pair and shifts every other beam by the same amount.
+def steer_beam(elements, sector, beam, pair):
+    steps = steering_steps(sector)
+    shades = shadings(sector)
+    weights = model.beam_weights(tuple(steps), tuple(shades))[beam]
+    w_re, w_im = weights[0]
+    if w_im != 0:
+        sys.exit("gen_golden: element 0 of sector %d has a complex weight" % sector)
+
+    first = list(elements[0])
+    for lane in range(2):
+        rest_re = sum(e[2 * lane] * w[0] - e[2 * lane + 1] * w[1] for e, w in zip(elements[1:], weights[1:]))
+        rest_im = sum(e[2 * lane] * w[1] + e[2 * lane + 1] * w[0] for e, w in zip(elements[1:], weights[1:]))
+        for part, rest in enumerate((rest_re, rest_im)):
+            goal = pair[2 * lane + part] * (1 << 20) + (1 << 19)
+            first[2 * lane + part] = round((goal - rest) / w_re)
+    if any(value < -32768 or value > 32767 for value in first):
+        sys.exit("gen_golden: element 0 cannot steer beam %d of sector %d to %s" % (beam, sector, pair))
+
+    steered = [tuple(first)] + list(elements[1:])
+    if tuple(model.beamform(steered, steps, shades)[beam]) != tuple(pair):
+        sys.exit("gen_golden: beam %d of sector %d misses %s" % (beam, sector, pair))
+    return steered
+
 # ----------------------------------------------------------------------------
 # Element data
 # ----------------------------------------------------------------------------
@@ -198,13 +236,29 @@ def stimulus(pings, snapshots):
 
                 elements_a = quantize(manifold @ half_a, rng)
                 elements_b = quantize(manifold @ half_b / (8192 if half_b_dropout(ping, sector, k) else 1), rng)
-                for (a_i, a_q), (b_i, b_q) in zip(elements_a, elements_b):
-                    words.append(model.pack_pair(a_i, a_q, b_i, b_q))
+                elements = [a + b for a, b in zip(elements_a, elements_b)]
+                if weak_pair_snapshot(ping, sector, k):
+                    elements = steer_beam(elements, sector, WEAK_PAIR_BEAM, WEAK_PAIR)
+                for element in elements:
+                    words.append(model.pack_pair(*element))
     return words
 
 # ============================================================================
 # Summary and coverage
 # ============================================================================
+
+# y entering each CORDIC iteration, as model.cordic_phase forms it
+def cordic_inputs(x0, y0):
+    x, y = (-x0, -y0) if x0 < 0 else (x0, y0)
+    inputs = []
+    for i in range(len(model.ATAN_TABLE)):
+        inputs.append(y)
+        if y >= 0:
+            x, y = x + (y >> i), y - (x >> i)
+        else:
+            x, y = x - (y >> i), y + (x >> i)
+    return inputs
+
 
 def summarize(top, stream, stimulus_words, snapshots):
     soundings = [model.unpack_sounding(word) for word in stream]
@@ -249,6 +303,7 @@ def summarize(top, stream, stimulus_words, snapshots):
     counts["saturated gated"] = sum(any(v in (-32768, 32767) for v in pair) for pair in gated)
     counts["gated n = 17"] = sum(n == 17 for n, _, _ in normalized)
     counts["gated x0 < 0"] = sum(x0 < 0 for _, x0, _ in normalized)
+    counts["gated y7 = -1"] = sum(cordic_inputs(x0, y0)[7] == -1 for _, x0, y0 in normalized)
 
     print("scene: %d pings, %d snapshots per ping, gate lengths %s" % (len(stream) // model.STORE_WORDS, snapshots,
           " ".join("%d:%d" % (n, lengths.count(n)) for n in sorted(set(lengths)))))
@@ -258,7 +313,7 @@ def summarize(top, stream, stimulus_words, snapshots):
     # The long outer echoes truncate in a short window and reach the length limit in a long one.
     required = ["detections", "no detections", "fit failures", "failures len 1", "failures len > 1",
                 "opened at 0", "handover s beam 63", "handover s+1 beam 0", "full-scale inputs", "near-zero inputs",
-                "saturated gated", "gated n = 17", "gated x0 < 0"]
+                "saturated gated", "gated n = 17", "gated x0 < 0", "gated y7 = -1"]
     if snapshots - max(DET_BLANK) > model.GATE_LIMIT:
         required.append("length limit")
     else:
