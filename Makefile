@@ -178,7 +178,7 @@ $(RESULTS)/3_place.def: $(STAMPS)/place
 	$(call sdc_match_cmd,$(LOGS)/3_3_place.log)
 
 $(STAMPS)/place: $(RESULTS)/3_2_stitch.odb FORCE
-	$(call stamp,$@,$(RESULTS)/3_2_stitch.odb flow/common/place.tcl flow/common/checks.tcl $(COMMON) $(SDC_FUNC),$(PNR_WORDS))
+	$(call stamp,$@,$(RESULTS)/3_2_stitch.odb flow/common/place.tcl flow/common/ties.tcl flow/common/checks.tcl $(COMMON) $(SDC_FUNC),$(PNR_WORDS))
 
 # ============================================================================
 # Clock tree

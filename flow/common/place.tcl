@@ -21,6 +21,12 @@ hold_block_nets
 # gives their nets a buffer tree
 estimate_parasitics -placement
 repair_design -case_ports
+
+# Up to eight constant macro pins share a tie, the cells' fanout limit
+source flow/common/ties.tcl
+share_macro_ties 8 50
+
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
 # ============================================================================
