@@ -548,6 +548,8 @@ through and found sound.
        the hand-off chain tables do not say that some chains hold plain
        flip-flops that shift only while scan_en opens their gates.
      - minor
-     - The specification states the segments. The chain tables' note for
-       the test engineer is to follow with the hand-off of release 2.0.
-     - specification, section Scan; the hand-off of release 2.0
+     - The specification states the segments. The chain tables count each
+       chain's plain flip-flops in a column of their own, under a note that
+       they shift only while scan_en opens their gates (commit bfd228f).
+     - specification, section Scan; ``make handoff`` (chain tables of both
+       levels)

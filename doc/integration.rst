@@ -26,7 +26,7 @@ netlist         <level>.v                          final netlist, scan stitched
 parasitics      <level>_rc{max,nom,min}.spef       with the slow, typical and fast Liberty
 constraints     <level>_{slow,typ,fast}.sdc        functional mode, one file a corner
 constraints     <level>_shift_{slow,typ,fast}.sdc  scan-shift mode, one file a corner
-scan chains     <level>_chains.txt                 chain, clock, length, ports, end flops
+scan chains     <level>_chains.txt                 chain, clock, length, plain flops, ports, end flops
 manifest        MANIFEST                           name, size and SHA-256 of every file
 =============== ================================== ==========================================
 
@@ -72,21 +72,21 @@ the port paths, with the block's own constraint file read as the sign-off
 reads it, on the same netlist and parasitics, and fails on a difference
 over 1 ps, on a name that matches nothing or on a file that reads a script.
 Both modes of both levels agree to the picosecond at every corner, and the
-worst slacks equal the sign-off's (partition setup +1.361 ns and hold
-+0.094 ns, top +1.456 ns and +0.083 ns).
+worst slacks equal the sign-off's (partition setup +0.879 ns and hold
++0.037 ns, top +0.878 ns and +0.119 ns, in run 23).
 
 Outline and layers
 ==================
 
-The block is a rectangle of 5,443.20 x 2,721.60 um (14,814,213 um2), drawn
+The block is a rectangle of 5,261.76 x 2,630.88 um (13,843,059 um2), drawn
 in R0. Its height is half its width. The four partitions stand in a row
-along the south edge, sector 0 at the west, each 1,288.32 x 1,708.56 um, with
+along the south edge, sector 0 at the west, each 1,250.40 x 1,655.64 um, with
 channels of 29.76 um between them. The block routes signals and supplies on
 Metal1 to TopMetal1, and TopMetal2 is left to the chip everywhere over the
 block.
 
-The northeast corner, from (4,354.56, 1,814.40) um to the block's corner,
-is a keep-out for the chip's process monitor: 1,088.64 x 907.20 um, with no
+The northeast corner, from (4,209.12, 1,753.92) um to the block's corner,
+is a keep-out for the chip's process monitor: 1,052.64 x 876.96 um, with no
 cell and no shape of the block on any layer. The chip places the monitor
 there and may route to it on every layer inside the keep-out.
 
@@ -104,8 +104,8 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on the block's TopMetal1 straps, which run
 north to south over each partition's own straps and past its edges. Each net
-has 142 pin shapes: 68 at the south edge, 56 at the north edge and 18 short
-pieces between. The chip's grid must connect to every strap from TopMetal2
+has 121 TopMetal1 pin shapes: 64 at the south edge, 52 at the north edge
+and 5 short pieces between. The chip's grid must connect to every strap from TopMetal2
 straps that run east to west across the block.
 
 The static IR drop limit is 2% per rail, shared as 1.0% inside a partition
@@ -116,8 +116,8 @@ from the TopMetal1 pins, are given below.
 ========== ================= ================= ========================
 Rail       Partition         Top               Sum, of 2%
 ========== ================= ================= ========================
-VDD        0.065%            0.108%            0.173%
-VSS        0.042%            0.084%            0.126%
+VDD        0.044%            0.083%            0.127%
+VSS        0.067%            0.063%            0.129%
 ========== ================= ================= ========================
 
 The block thus leaves more than 1.8% of each rail's 2% unused. The chip's
@@ -145,8 +145,8 @@ scan_in/out    own      4.0 ns      4.0 ns       shift mode only
 ============== ======== =========== ============ ============================
 
 The clock arrival at the top's port registers, from the clock pin, is
-2.50 to 2.57 ns for ``core_clk`` and 0.78 to 0.80 ns for ``reg_clk`` at
-the slow corner, and 1.09 to 1.13 ns and 0.33 to 0.34 ns at the fast corner
+2.68 to 2.76 ns for ``core_clk`` and 0.66 ns for ``reg_clk`` at the slow
+corner, and 1.18 to 1.21 ns and 0.30 ns at the fast corner
 (``make figures``). The chip's clock tree must deliver both clocks to the
 block's clock pins balanced to the chip's registers that talk to these
 ports, with these insertion delays taken into account.
@@ -174,13 +174,18 @@ Scan and test
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1. In ``test_mode`` every reset synchronizer takes its output from the
 reset port, so scan controls every reset. The block has 56 chains: 48 pass
-through the partitions (12 each, 462 or 463 flip-flops) and 8 through the
-top's own logic (seven on ``core_clk`` and the last, on ``scan_in[55]``, of
-86 on ``reg_clk``). The seven ``core_clk`` chains of the top hold 187 or 188
-flip-flops in release 1.0.1; in release 1.1 chains 53 and 54 hold 196 and
-192, since the ECO stitched its 12 fit registers into them. No chain
-inverts. The chain tables
-give each chain's clock, length, ports and first and last flip-flop.
+through the partitions (12 each, 384 to 448 flip-flops) and 8 through the
+top's own logic (seven of 189 or 190 flip-flops on ``core_clk`` and the
+last, on ``scan_in[55]``, of 86 on ``reg_clk``). No chain inverts. The chain
+tables give each chain's clock, length, ports and first and last flip-flop,
+and the number of its plain flip-flops.
+
+A plain flip-flop has no scan input. It is the next stage of a shift segment
+in a partition's search queue, takes the stage before it at its data input,
+and is clocked through a gate that ``scan_en`` opens. Each partition holds
+1,701 of them in chains 2 to 6 (6,804 in the block), so a chain shifts only
+while ``scan_en`` stays 1. In a capture cycle these stages load as in
+functional operation, only where their stage's own enable is set.
 
 What the chip must do
 =====================
@@ -199,36 +204,34 @@ What the chip must do
 - Run the chip's DRC and LVS with the kit's SRAM macros taken as black boxes,
   as the block's own sign-off does.
 
-Change from the previous release
-================================
+Changes in release 2.0
+======================
 
-The previous release held the series store of each partition in one
-RM_IHPSG13_1P_2048x64_c2_bm_bist macro. That macro is withdrawn from the
-memory release. The series store now uses two RM_IHPSG13_1P_1024x64_c2_bm_bist
-banks, selected by beam bit 5, and no instance or structure of the withdrawn
-macro remains in any netlist, DEF or GDS of the block (``make withdrawn``,
-``make withdrawn-gds``). A series read reaches the cross-product register
-exactly four cycles after its address register, through the address
-register, the bank's read, a bank output register at each bank's pins and a
-merge register. The bench checks this latency on every read
-(``make series-latency``).
+Release 2.0 recovers standard-cell area and changes nothing that is seen at
+a port: the register map, the sounding word, the stream timing, the
+throughput and the handover rule are those of release 1.1, and release
+1.1's testbench passes unchanged on the RTL and on the netlists of both
+levels. The partition's routed standard-cell area falls from 669,915 to
+568,098 um2 (15.2%), and with it both outlines. For the chip:
 
-The effect of the change on each partition is given below, with figures
-from the sign-off of run 15 in the run records.
-
-=========== ========================================= ==============================================
-Aspect      Before (one 2048x64)                      Now (two 1024x64)
-=========== ========================================= ==============================================
-macro area  784.48 x 626.70 um, 491,637 um2            2 x 784.48 x 336.46 um, 527,892 um2 (+7.4%)
-read timing clock to output 8.99 to 9.29 ns (slow)     7.27 to 7.58 ns, bank output register +1.361 ns
-power       not built                                 0.37 mW for both banks of the partition's 30.6 mW
-=========== ========================================= ==============================================
-
-The withdrawn macro's clock-to-output time alone exceeds the 9.77 ns period
-less 0.35 ns of uncertainty and the capture register's setup, so its read
-could not be taken in one cycle. The two banks add 36,255 um2 of macro area
-per partition, which the partition outline (1,288.32 x 1,708.56 um at 53%
-utilization) absorbs.
+- The block's outline shrinks from 5,443.20 x 2,721.60 um to 5,261.76 x
+  2,630.88 um, still 2:1, and the keep-out moves with the northeast corner
+  (section Outline and layers). The chip must floorplan the block again.
+- Every pin keeps its name, direction and edge, in the same order along the
+  edge, but at new positions, since the partitions are narrower. The
+  supply straps keep their pitch and layer and change in number.
+- Every view is new: ``sap_top.gds``, ``.lef``, ``.v``, the Liberty, SPEF,
+  SDC and chain files, and the partition's views for reference.
+  ``make handoff-compare`` lists each file that differs from release 1.1 with
+  its reason (doc/handoff/changes-2.0.txt).
+- Inside each partition the search queue's stages are plain flip-flops that
+  shift through their data inputs behind the first stage of each segment, and
+  their clock gates open only while ``scan_en`` is 1. Chains 2 to 6 of each
+  partition hold them, and a new column of the chain tables counts them. The
+  chip's tester must hold ``scan_en`` high for the whole shift, as before.
+- The partition drives the sounding word's handover and sector fields and its
+  reserved bits from tie cells. The partition's timing view has no arc for
+  those outputs, and the top fills in the first two as before.
 
 Changes in release 1.1
 ======================
@@ -260,3 +263,34 @@ The change is a functional ECO on release 1.0.1's routed top. For the chip:
 
 ``make handoff-compare`` lists each file that differs from release 1.0.1
 with its reason; doc/handoff/changes-1.1.txt holds the reasons.
+
+Changes in release 1.0
+======================
+
+The previous release held the series store of each partition in one
+RM_IHPSG13_1P_2048x64_c2_bm_bist macro. That macro is withdrawn from the
+memory release. The series store now uses two RM_IHPSG13_1P_1024x64_c2_bm_bist
+banks, selected by beam bit 5, and no instance or structure of the withdrawn
+macro remains in any netlist, DEF or GDS of the block (``make withdrawn``,
+``make withdrawn-gds``). A series read reaches the cross-product register
+exactly four cycles after its address register, through the address
+register, the bank's read, a bank output register at each bank's pins and a
+merge register. The bench checks this latency on every read
+(``make series-latency``).
+
+The effect of the change on each partition is given below, with figures
+from the sign-off of run 15 in the run records.
+
+=========== ========================================= ==============================================
+Aspect      Before (one 2048x64)                      Now (two 1024x64)
+=========== ========================================= ==============================================
+macro area  784.48 x 626.70 um, 491,637 um2            2 x 784.48 x 336.46 um, 527,892 um2 (+7.4%)
+read timing clock to output 8.99 to 9.29 ns (slow)     7.27 to 7.58 ns, bank output register +1.361 ns
+power       not built                                 0.37 mW for both banks of the partition's 30.6 mW
+=========== ========================================= ==============================================
+
+The withdrawn macro's clock-to-output time alone exceeds the 9.77 ns period
+less 0.35 ns of uncertainty and the capture register's setup, so its read
+could not be taken in one cycle. The two banks add 36,255 um2 of macro area
+per partition, which the partition outline (1,288.32 x 1,708.56 um at 53%
+utilization) absorbs.

@@ -622,16 +622,16 @@ Physical plan
 Partition floorplan
 -------------------
 
-The partition is a rectangle of 1,288.32 x 1,708.56 um (2,201,172 um2) at
+The partition is a rectangle of 1,250.40 x 1,655.64 um (2,070,212 um2) at
 53% starting utilization (cells and macros over the core). The first
 floorplan assumed 1,170 x 1,550 um. The outline is derived at every build
-from the synthesized netlist, whose 537,463 um2 of cells and 627,870 um2 of
-macros give 2,198,742 um2 of core at 53%, with the first floorplan's aspect
+from the synthesized netlist, whose 470,298 um2 of cells and 627,870 um2 of
+macros give 2,072,015 um2 of core at 53%, with the first floorplan's aspect
 ratio kept and the sides snapped to the site and row grid. The snapping
-leaves the starting utilization just under 53% (section Size). The outline
-must lie between 2,180,000 and 2,210,000 um2, which catches a change of the
-netlist's area. The four macros stand flush with the east edge, leaving
-a logic column about 380 um wide along the west edge. The snapshot RAM is at
+leaves the starting utilization at 53.05% (section Size). The outline
+must lie between 2,055,000 and 2,085,000 um2, which catches a change of the
+netlist's area, and may not grow past release 1.1's 2,201,172 um2. The four macros stand flush with the east edge, leaving
+a logic column about 466 um wide along the west edge. The snapshot RAM is at
 the south edge, mirrored so that its pins face north, with the sector pins and
 the input delay beside it at the west end of the south edge. The MAC lanes and
 the weight generator fill the band above it, and the beam table sits above
@@ -649,14 +649,15 @@ TopMetal1 straps, which carry the partition's supply pins.
 Top floorplan
 -------------
 
-The top is a rectangle twice as wide as it is high, 5,443.20 x 2,721.60 um
-(14,814,213 um2, between the limits of 14,700,000 and 14,880,000 um2). Its
-width is at least four partitions with three channels of 29.76 um and margins
-(20 + 4 x 1,288.32 + 3 x 29.76 + 20 = 5,282.56 um). Its height puts the
+The top is a rectangle twice as wide as it is high, 5,261.76 x 2,630.88 um
+(13,843,059 um2, between the limits of 13,740,000 and 13,940,000 um2, and
+under release 1.1's 14,814,213 um2). Its width is at least four partitions
+with three channels of 29.76 um and margins
+(20 + 4 x 1,250.40 + 3 x 29.76 + 20 = 5,130.88 um). Its height puts the
 partitions, a south margin of 37.80 um and a corridor of 60 um into the two
-thirds below the keep-out ((37.80 + 1,708.56 + 60) / (2/3) = 2,709.54 um).
+thirds below the keep-out ((37.80 + 1,655.64 + 60) / (2/3) = 2,630.16 um).
 Both are snapped up to whole rows and sites at 2:1, and the row of partitions
-is centred, with margins of 100.32 um. The four partitions stand
+is centred, with margins of 85.44 um. The four partitions stand
 in a row along the south edge, sector 0 at the west, with channels of at most
 50 um between them. Each top sector pin lies directly south of its partition's
 sector pins. A routing corridor runs along the partitions' north edges, and
@@ -671,8 +672,8 @@ Power
 
 The static IR drop limit of 2% per rail is shared as 1.0% inside a partition
 and 1.0% in the top, since the drops of the two levels add. The partition's
-core rails connect to TopMetal1 straps, which carry its 17 supply pin shapes
-per net. The straps come in VSS and VDD pairs at a pitch of 75.6 um, the
+core rails connect to TopMetal1 straps, 16 per net at release 2.0's
+outline, which carry its supply pins. The straps come in VSS and VDD pairs at a pitch of 75.6 um, the
 first VSS strap 18 um from the west edge, and the partition holds as many
 whole pairs as its width takes, so that both nets have the same count at any
 outline. Metal5 straps stand over the SRAMs and cross their Metal4 supply
@@ -680,18 +681,18 @@ pins. The top's TopMetal1 straps lie on the partitions' supply pins, so each
 partition is fed through the top's grid.
 
 Each level is fed at its own TopMetal1 supply pins in its sign-off. The
-partition has 51 pin shapes per net (its 17 straps, each with a stub at the
-north and the south edge). The top has 142 per net on the partitions' strap
-lines (68 at the south edge, 56 at the north edge and 18 short pieces
-between), and the chip's TopMetal2 grid connects to them. The static drops
-at the typical corner and the workload's power, from run 15, are given
+partition has 48 TopMetal1 pin shapes per net (its 16 straps, each with a
+stub at the north and the south edge). The top has 121 per net on the
+partitions' strap lines (64 at the south edge, 52 at the north edge and 5
+short pieces between), and the chip's TopMetal2 grid connects to them. The static drops
+at the typical corner and the workload's power, from run 23, are given
 below with their sum per rail.
 
 ========== ================= ================= ================= ==========
 Rail       Partition         Top               Sum               Limit
 ========== ================= ================= ================= ==========
-VDD        0.065%            0.108%            0.173%            2%
-VSS        0.042%            0.084%            0.126%            2%
+VDD        0.044%            0.083%            0.127%            2%
+VSS        0.067%            0.063%            0.129%            2%
 ========== ================= ================= ================= ==========
 
 Scan
@@ -728,68 +729,69 @@ Size
 
 The plan estimated 19,000 cells for each partition and 10,000 for the top's
 own logic, about 86,000 placed cells in all, with ceilings of twice these.
-The partition synthesizes to 33,433 cells with ``LANES`` = 1, the smallest
-setting, and the top's own logic to 3,845. The estimates are corrected to
-these figures. They are what the RTL needs, with no cell added or removed to
-meet a number.
+Release 2.0's partition synthesizes to 28,085 cells and 470,298 um2 of
+standard cells with ``LANES`` = 1, the smallest setting, against 33,433 cells
+and 537,463 um2 in release 1.1, and the top's own logic to 3,873 cells. The
+estimates are corrected to these figures. They are what the RTL needs, with
+no cell added or removed to meet a number.
 
 The cells of each unit are counted by a synthesis that keeps the hierarchy
-and optimizes across it (``make size-units``). Its totals lie within 0.5% of
-the flat netlist's (33,554 and 3,942 cells), and the partition's breakdown is
-given below against the plan's estimate.
+and optimizes across it (``make size-units``). Its totals lie within 0.6% of
+the flat netlist's (28,085 and 3,873 cells), and the partition's breakdown is
+given below with its area and against the plan's estimate.
 
-========================= ========= ========== ========== ==========
-Unit                      Instances Cells      Registers  Estimate
-========================= ========= ========== ========== ==========
-sap_zpc_search            1         11,256     1,025      5,500
-\ sap_zpc_cross           1         4,946      164
-\ sap_zpc_fit             1         2,760      393
-\ sap_zpc_cordic          1         2,021      227
-\ sap_zpc_sums            1         1,263      169
-sap_mac_lane              2         9,863      608        5,000
-sap_weight_gen            1         5,577      787        3,000
-sap_search_queue          1         2,188      1,985      2,000 for these four
-sap_detector              1         1,735      280        2,000
-sap_snapshot_buffer       1         670        395        800
-sap_sector_config         1         572        131
-sap_beam_sequencer        1         495        136
-sap_series_store          1         460        197        1,200
-sap_beam_table            1         117        0
-glue and reset            1         621        2
-total                               33,554     5,546      19,500
-========================= ========= ========== ========== ==========
+========================= ========= ======= ========= ========== ==========
+Unit                      Instances Cells   Registers Area (um2) Estimate
+========================= ========= ======= ========= ========== ==========
+sap_zpc_search            1         9,134   984       127,697    5,500
+\ sap_zpc_cross           1         4,129   135       44,910
+\ sap_zpc_fit             1         1,959   381       33,780
+\ sap_zpc_cordic          1         1,940   227       28,638
+\ sap_zpc_sums            1         943     169       15,987
+sap_mac_lane              2         8,493   512       101,795    5,000
+sap_weight_gen            1         4,294   695       68,771     3,000
+sap_search_queue          1         2,067   1,802     92,304     2,000 for these four
+sap_detector              1         1,393   253       22,849     2,000
+sap_series_store          1         649     232       15,243     1,200
+sap_snapshot_buffer       1         601     331       18,481     800
+sap_beam_sequencer        1         461     135       9,696
+sap_sector_config         1         418     131       9,045
+sap_beam_table            1         107     0         909
+glue and reset            1         634     2         4,699
+total                               28,251  5,077     471,490    19,500
+========================= ========= ======= ========= ========== ==========
 
 The excess lies in the multipliers, which the estimate counted as narrow.
-Each MAC lane forms its complex product with three 16 x 17-bit products,
-each split into halves of 9 and 8 bits to meet the clock, and accumulates
-into two 38-bit registers. The cross product needs four 16 x 16-bit
-multipliers, and the fit and the CORDIC their own wide arithmetic. The
-weight generator's shading takes four more multipliers. These units alone
-hold 26,696 cells. ``LANES`` = 2 would double the lanes and part of the
-search and give about 50,000 cells, over the ceiling.
+Each MAC lane forms its complex product with three 16 x 17-bit products and
+accumulates into two 38-bit registers. The cross product forms three 16 x
+16-bit products, and the fit and the CORDIC need their own wide arithmetic.
+The weight generator's shading takes four more multipliers. ``LANES`` = 2
+would double the lanes and part of the search and give about 42,000 cells,
+over the ceiling.
 
 The top's own logic is smaller than its estimate with every top unit
 present, because its data are held in the two sounding stores (macros) and
 move in single 64-bit words. Its units are listed below.
 
-========================= ========= ========== ==========
-Unit                      Instances Cells      Registers
-========================= ========= ========== ==========
-sap_sounding_collect      1         1,231      337
-sap_top_config            1         777        433
-sap_stream_formatter      1         600        149
-sap_handover              1         529        198
-sap_sounding_store        1         338        108
-sap_reg_frontend          1         281        82
-sap_strobe_pipe           1         120        84
-sap_reg_crossing          1         4          4
-glue and resets           1         62         4
-total                               3,942      1,399
-========================= ========= ========== ==========
+========================= ========= ======= ========= ==========
+Unit                      Instances Cells   Registers Area (um2)
+========================= ========= ======= ========= ==========
+sap_sounding_collect      1         1,229   337       24,202
+sap_top_config            1         780     433       24,676
+sap_stream_formatter      1         604     149       11,505
+sap_handover              1         559     210       13,416
+sap_sounding_store        1         340     108       7,288
+sap_reg_frontend          1         277     82        5,692
+sap_strobe_pipe           1         120     84        4,500
+sap_reg_crossing          1         4       4         196
+glue and resets           1         59      4         619
+total                               3,972   1,411     92,094
+========================= ========= ======= ========= ==========
 
-After placement, clock-tree synthesis and repair, each partition holds 38,845
-placed logic cells and the top 7,906 (fill, tap and antenna cells left out,
-``make figures``), 163,286 in all, 1.9 times the plan's 86,000.
+After placement, clock-tree synthesis and repair, each partition holds 32,820
+placed logic cells and the top 7,652 (fill, tap and antenna cells left out,
+``make figures``), 138,932 in all, 1.62 times the plan's 86,000. Release 1.1
+placed 38,845 and 7,906, 163,286 in all.
 
 ``make figures`` reports utilization under two names. The starting
 utilization is the area of standard cells and macros over the core, by which
@@ -803,33 +805,36 @@ and after placement (3_3_place). Both are given below for each level.
 ============ ========== ===================== =====================
 Level        Starting   Free core, floorplan  Free core, placement
 ============ ========== ===================== =====================
-sap_sector   52.94%     39.37%                40.83%
-sap_top      61.33%     2.37%                 2.73%
+sap_sector   53.05%     36.09%                37.46%
+sap_top      61.85%     2.60%                 2.93%
 ============ ========== ===================== =====================
 
 The partition's starting utilization equals the figure that the outline
 script prints for the synthesized netlist, because its floorplan adds no
 cell. The top outline follows from the partition's outline and the
 keep-out, not from a utilization target, and its figure is taken by the same
-rule. The macros at the top are the four partitions (8,804,688 um2) and the
+rule. The macros at the top are the four partitions (8,280,849 um2) and the
 two sounding stores (186,361 um2). The keep-out is a placement blockage, not
-a macro, so its 987,614 um2 stay in the core and count as neither cells nor
+a macro, so its 923,123 um2 stay in the core and count as neither cells nor
 macros. The top's floorplan inserts 512 port buffers (3,716 um2), which put
-its figure 0.03 points above the 61.30% of the synthesized netlist. The
+its figure 0.03 points above the 61.83% of the synthesized netlist. The
 top's free-core figure is low because its few cells stand in a large band,
 corridor and channels.
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit 7001770, and changed once since, for a failing
-test (the empty-ping count, in the run records). At that commit the partition
-synthesized to 33,197 cells with 534,811 um2 of standard cells and
-627,870 um2 of macros, which set the partition outline of 1,286.88 x
-1,704.78 um and, with the rules of the top floorplan, the top outline of
-5,412.96 x 2,706.48 um. The outlines follow the synthesized area at every
-build, and after the change they are 1,288.32 x 1,708.56 um and 5,443.20 x
-2,721.60 um. A later change of the RTL names in its commit the
+Release 2.0's RTL was frozen at commit 812f426, which recovers
+standard-cell area with changes that keep every port's behaviour cycle for
+cycle (run 22 of the run records). At that commit the partition synthesizes
+to 28,085 cells with 470,298 um2 of standard cells and 627,870 um2 of
+macros, which set the partition outline of 1,250.40 x 1,655.64 um and, with
+the rules of the top floorplan, the top outline of 5,261.76 x 2,630.88 um.
+
+Release 1.0's RTL was frozen at commit 7001770 and changed once after it,
+for a failing test (the empty-ping count); its outlines were 1,288.32 x
+1,708.56 um and 5,443.20 x 2,721.60 um. The outlines follow the synthesized
+area at every build. A later change of the RTL names in its commit the
 report, review finding or failing test that calls for it.
 
 Verification
