@@ -830,6 +830,10 @@ cycle (run 22 of the run records). At that commit the partition synthesizes
 to 28,085 cells with 470,298 um2 of standard cells and 627,870 um2 of
 macros, which set the partition outline of 1,250.40 x 1,655.64 um and, with
 the rules of the top floorplan, the top outline of 5,261.76 x 2,630.88 um.
+The RTL changed once after it (commit a7464fc), because the sign-off's RTL
+reader took the search's two in-flight slots, written on two gated clocks,
+for a memory that it could not map. Each slot is now a register of its own,
+with the same cycles, and the synthesized cells and area are unchanged.
 
 Release 1.0's RTL was frozen at commit 7001770 and changed once after it,
 for a failing test (the empty-ping count); its outlines were 1,288.32 x
