@@ -52,17 +52,19 @@ SPEF. A single file for all three corners would have moved the top's worst
 setup slack by 12 ps. The reference pins are listed below, and each serves
 both modes.
 
-========== ======== ======= ==========================================================
+========== ======== ======= ================================================================
 Level      Clock    Corner  Reference pin
-========== ======== ======= ==========================================================
-sap_sector core_clk slow    ``u_search_queue.g_stage[40].held[3]$_DFF_P_/CLK``
-sap_sector core_clk typical ``u_search_queue.g_stage[47].held[1]$_DFF_P_/CLK``
-sap_sector core_clk fast    ``u_search_queue.g_stage[30].held[2]$_DFF_P_/CLK``
-sap_top    core_clk slow    ``u_strobe_pipe.previous_sample[1]$_DFF_PP0_/CLK``
-sap_top    core_clk typical ``u_handover.g_store[0].g_pair[1].left_quality[5]$_DFF_P_/CLK``
-sap_top    core_clk fast    ``u_top_config.dropped_count[14]$_DFFE_PP0P_/CLK``
-sap_top    reg_clk  all     ``u_reg_frontend.access_wdata[10]$_DFFE_PP_/CLK``
-========== ======== ======= ==========================================================
+========== ======== ======= ================================================================
+sap_sector core_clk slow    ``u_search.u_sums.step_previous[4]$_DFF_P_/CLK``
+sap_sector core_clk typical ``g_beam[0].u_lane_b.accumulator_im[6]$_DFF_P_/CLK``
+sap_sector core_clk fast    ``u_search.u_cordic.y5[11]$_DFF_P_/CLK``
+sap_top    core_clk slow    ``u_handover.g_store[1].g_pair[0].left_quality[15]$_DFF_P_/CLK``
+sap_top    core_clk typical ``u_handover.g_store[0].g_pair[0].left_fit$_DFF_P_/CLK``
+sap_top    core_clk fast    ``u_sounding_store.store_state[3]$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  slow    ``u_reg_frontend.reg_rdata[16]$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  typical ``u_reg_crossing.u_acknowledge_sync.stage1$_DFF_PP0_/CLK``
+sap_top    reg_clk  fast    ``u_reg_frontend.access_wdata[25]$_DFFE_PP_/CLK``
+========== ======== ======= ================================================================
 
 ``make handoff-sdc-check`` reads each delivered file in a timing session of
 its own with only the hand-off netlist, the corner's SPEF and the Liberty of

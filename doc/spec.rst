@@ -334,20 +334,21 @@ its address register to the cross-product register and compares the word.
 The sign-off's bench admits no bound checker, so the check runs beside it.
 
 The worst setup slack into each stage, at the slow corner on the sign-off's
-parasitics (``make series-stages``, run 15), is given in the following table.
+parasitics (``make series-stages``, run 23), is given in the following table.
 
 ===== =================================================== ====== ===========
 Stage Path                                                Ends   Slack (ns)
 ===== =================================================== ====== ===========
-1     address register to A_ADDR and A_MEN of both banks  22     +5.047
-2     A_DOUT to bank output register                      128    +1.361
-3     bank output register to merge register              64     +7.936
-4     merge register to cross-product register            128    +1.400
+1     address register to A_ADDR and A_MEN of both banks  22     +5.088
+2     A_DOUT to bank output register                      128    +1.391
+3     bank output register to merge register              99     +1.841
+4     merge register to cross-product register            99     +1.172
 ===== =================================================== ====== ===========
 
-The bank output registers hold the least margin because of the macro's
-clock-to-output time, and the cross-product register because of the
-multipliers ahead of it.
+The cross-product register holds the least margin, because of the
+multipliers ahead of it, and the bank output registers the next, because of
+the macro's clock-to-output time. The merge register also takes the sums of
+the three-product cross product, which cost it most of its former margin.
 
 The cross product of a beam pair is ``a * conj(b)``, taken with three real
 products ``k1 = b_i * (a_i + a_q)``, ``k2 = a_i * (b_i + b_q)`` and
@@ -731,13 +732,13 @@ The plan estimated 19,000 cells for each partition and 10,000 for the top's
 own logic, about 86,000 placed cells in all, with ceilings of twice these.
 Release 2.0's partition synthesizes to 28,085 cells and 470,298 um2 of
 standard cells with ``LANES`` = 1, the smallest setting, against 33,433 cells
-and 537,463 um2 in release 1.1, and the top's own logic to 3,873 cells. The
+and 537,463 um2 in release 1.1, and the top's own logic to 3,893 cells. The
 estimates are corrected to these figures. They are what the RTL needs, with
 no cell added or removed to meet a number.
 
 The cells of each unit are counted by a synthesis that keeps the hierarchy
 and optimizes across it (``make size-units``). Its totals lie within 0.6% of
-the flat netlist's (28,085 and 3,873 cells), and the partition's breakdown is
+the flat netlist's (28,085 and 3,893 cells), and the partition's breakdown is
 given below with its area and against the plan's estimate.
 
 ========================= ========= ======= ========= ========== ==========
@@ -776,16 +777,16 @@ move in single 64-bit words. Its units are listed below.
 ========================= ========= ======= ========= ==========
 Unit                      Instances Cells   Registers Area (um2)
 ========================= ========= ======= ========= ==========
-sap_sounding_collect      1         1,229   337       24,202
-sap_top_config            1         780     433       24,676
-sap_stream_formatter      1         604     149       11,505
-sap_handover              1         559     210       13,416
-sap_sounding_store        1         340     108       7,288
-sap_reg_frontend          1         277     82        5,692
-sap_strobe_pipe           1         120     84        4,500
+sap_sounding_collect      1         1,235   337       24,228
+sap_top_config            1         791     433       24,727
+sap_stream_formatter      1         599     149       11,474
+sap_handover              1         559     210       13,417
+sap_sounding_store        1         340     108       7,274
+sap_reg_frontend          1         281     82        5,701
+sap_strobe_pipe           1         120     84        4,511
 sap_reg_crossing          1         4       4         196
-glue and resets           1         59      4         619
-total                               3,972   1,411     92,094
+glue and resets           1         64      4         659
+total                               3,993   1,411     92,186
 ========================= ========= ======= ========= ==========
 
 After placement, clock-tree synthesis and repair, each partition holds 32,820

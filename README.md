@@ -13,9 +13,10 @@ store of each partition is rebanked from the withdrawn 2048x64 SRAM onto two
 ![sap_top layout](doc/figures/sap_top.png)
 
 The picture is the routed top with its four partitions, made by
-`make pictures` from the final DEF of run 15. The keep-out for the process
-monitor is the empty northeast corner. Both levels at 2,000 pixels, with the
-macros, partitions, channels, corridor and keep-out labelled, are in
+`make pictures` from the final DEF of run 23 (release 2.0's candidate). The
+keep-out for the process monitor is the empty northeast corner. Both levels
+at 2,000 pixels, with the macros, partitions, channels, corridor and
+keep-out labelled, are in
 [doc/figures/sap_top_large.png](doc/figures/sap_top_large.png) and
 [doc/figures/sap_sector_large.png](doc/figures/sap_sector_large.png).
 
@@ -30,9 +31,13 @@ that release's figures. The partition's layout has the bytes of runs 15 to
 17, so rows marked run 15 stand for it; the top's figures are the ECO'd
 top's, from run 19.
 
-The main branch is working towards release 2.0, which recovers standard-cell
+The main branch holds release 2.0's candidate, which recovers standard-cell
 area in the partition and lays the top out again around four smaller
-partitions (section Release 2.0 below). Nothing of it is signed off yet.
+partitions (section Release 2.0 below). In the project's build of it (run
+23) the partition's whole sign-off ended SIGNOFF PASS, the top passed every
+check but DRC, which runs on its own, and every own check passed. The
+release run from a fresh clone has not run yet, so release 2.0 is **not
+signed off**. The table below gives release 1.1's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -63,8 +68,10 @@ partitions (section Release 2.0 below). Nothing of it is signed off yet.
 
 | Item | State |
 |---|---|
-| placed cells | 163,286 logic cells over both levels, 1.9 times the requirements' 86,000; the synthesized partition is 33,433 cells at the smallest `LANES` (specification, section Size) |
-| release 2.0 | the recovered partition (568,098 um2 routed, 15.2% below release 1.1) and the top laid out around it reach GDS, and the sign-off's slack, electrical, clock, placement and routing checks pass on both levels (run 22); the RTL freeze, the outline goals, the whole sign-off and the hand-off of release 2.0 are still to come |
+| placed cells | 138,932 logic cells over both levels in release 2.0's candidate, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
+| release 2.0 | candidate built and checked (run 23): partition 563,208 um2 of routed cells, 15.9% below release 1.1, SIGNOFF PASS in the project's build; the release run (`make signoff RELEASE=1` from a fresh clone), the hand-off records of 2.0 and the targets table from that run are still to come |
+| mutant survivors | two of the partition's draw (28 of 30) need a change of the locked bench: a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, and a shading row gate's clock inverted, which shows only for a write of that row while beams are formed (run 23) |
+| queue stage hold (design review L1) | no step after routing checks the queue stages that hold repair left under its 0.05 ns margin; sign-off hold passes at +0.037 ns, flat timing at +0.039 ns |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 
 ## Release 2.0 (in work)
@@ -91,7 +98,7 @@ slack is then 1.361 ns, the sign-off's figure (1.291 ns with the router's
 own extraction before), and flat timing of release 1.0.1's top gives setup
 +1.367 ns and hold +0.085 ns.
 
-Three attempts at the recovery have landed (run 22). The first takes
+The recovery came in four steps (runs 22 and 23). The first takes
 registers and arithmetic out of the RTL while every port stays the same in
 every cycle: whole products in the MAC lanes, clock gates in place of hold
 multiplexers on wide register groups, a run bit in place of the ping in
@@ -101,14 +108,49 @@ products. The second gives the partition's clock tree leaves of
 `sg13g2_buf_2` spanning up to 100 um. The third keeps the search queue's
 body stages as plain flip-flops that shift through their data pins in scan,
 so only each column's tail is a scan flip-flop and every flip-flop is still
-on a chain. Together they bring the partition's routed standard-cell area
-from 669,915 to 568,098 um2 (15.2% less, against the target of at most
-569,400 um2) and its synthesized area from 537,463 to 470,298 um2. Both
-levels reach GDS at the new outlines (partition 1,250.40 x 1,655.64 um, top
-5,261.76 x 2,630.88 um). A shorter search queue was not taken, since it
-delivers soundings earlier, which ports would see (design review K1). No
-whole sign-off has run on these layouts yet; the RTL freeze, the
-configurations' outline goals and the release run follow.
+on a chain; the chain tables count those plain flip-flops. The fourth lets
+up to eight constant memory pins share a tie cell, where repair had given
+each of 730 pins its own. A shorter search queue was not taken, since it
+delivers soundings earlier, which ports would see (design review K1).
+
+The RTL of release 2.0 was frozen at commit `812f426` and changed once
+after it, where the sign-off's RTL reader could not map the search's two
+in-flight slots (commit `a7464fc`). The outlines follow from it by the
+specification's rules: partition 1,250.40 x 1,655.64 um at 53.05% starting
+utilization, top 5,261.76 x 2,630.88 um, each with its range as a goal of
+the project's sign-off configuration beside the locked maximum. The golden
+vectors gained a case that catches one more of the partition's mutants.
+
+Run 23 built both levels at THREADS=8 from the commit before the release
+commit and ran the sign-off with `--record`, which wrote runs/signoff.csv:
+
+| Figure | Release 1.1 | Release 2.0 candidate (run 23) |
+|---|---|---|
+| partition routed standard-cell area, sign-off `cell_area_um2` | 669,915 um2 | 563,208 um2 (-15.9%; target at most 569,400) |
+| partition synthesized | 33,433 cells, 537,463 um2 | 28,085 cells, 470,298 um2 |
+| partition outline | 1,288.32 x 1,708.56 um | 1,250.40 x 1,655.64 um |
+| top outline | 5,443.20 x 2,721.60 um | 5,261.76 x 2,630.88 um |
+| partition setup / hold | +1.361 / +0.094 ns | +0.879 / +0.037 ns |
+| top setup / hold | +1.451 / +0.085 ns | +0.878 / +0.119 ns |
+| flat timing setup / hold | +1.366 / +0.088 ns | +1.015 / +0.039 ns |
+| snapshot throughput | 2,087 cycles | 2,087 cycles |
+| power at the workload, partition / design | 30.6 / 128.75 mW | 23.7 / 100.96 mW |
+| placed logic cells, all levels | 163,318 | 138,932 |
+| static IR drop VDD, partition + top | 0.065% + 0.108% | 0.044% + 0.083% |
+| static IR drop VSS, partition + top | 0.042% + 0.084% | 0.067% + 0.063% |
+| mutants, partition all / control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+
+The partition's whole sign-off passed (DRC, LVS, gate-level simulation,
+power and mutants included). The top passed every check but DRC in one run,
+and its DRC runs on its own. Every own check passed on the same build
+(`make own-checks`, 51 minutes): flat timing, scan shift through all
+chains, the four-state run, strict antenna (0 markers), the withdrawn
+shape, series latency and stages, memory enables, figures, excerpts, the
+hand-off with its constraint check, repeat and comparison, each with its
+failing case. `make handoff-compare` finds all 32 files different from
+release 1.1, each with its reason, and the hand-off records in doc/handoff/
+are this build's. What is left for the release is the release commit's run
+from a fresh clone.
 
 Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
 makes the ECO). Its sign-off compares the project with the locked files of
