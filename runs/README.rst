@@ -46,4 +46,4 @@ Run 18 gives the ECO'd top's figures from sign-off runs without DRC; its
 router ended with no violation. In run 19 the ECO'd top has setup +1.451 ns,
 hold +0.085 ns and 154,137 um2, and passed DRC with the kit's extra rules.
 Run 23's top, on the same partitions, has setup +0.878 ns, hold +0.119 ns
-and 153,060 um2; its DRC ran in a run of its own.
+and 153,060 um2; its DRC, run on its own, had not ended.

@@ -8,7 +8,7 @@ the project's build folder (THREADS=8, ``signoff run`` at ``-j 8``), and
 through the project's own checks (``make own-checks``), on the commit
 before the release commit. The partition ran as one whole sign-off with
 ``--record``. The top ran every check but DRC with ``--record``, and DRC in
-a run of its own beside it, so that both fitted in one session. The release
+a run of its own beside it. The release
 run itself, from a fresh clone with ``make signoff RELEASE=1``, is still to
 come.
 
@@ -122,7 +122,14 @@ What did not run
 ================
 
 The release run (``make signoff RELEASE=1`` from a fresh clone) has not
-run on this candidate, so release 2.0 is not signed off. The top's mutant
+run on this candidate, so release 2.0 is not signed off. The top's DRC
+(``signoff run --only drc``, with the kit's extra rules) had finished its
+front-end, back-end and well decks, but one extra-rule deck was still
+running after three hours and twenty minutes, so the top's DRC has no
+verdict in this run. Its back-end deck's report holds 14,336
+``metal1_pin_Offgrid`` markers, all over the memories of the four
+partitions, where the partition's own DRC, which passed, holds none; the
+sign-off's verdict on them is not known. The top's mutant
 draw ran in a separate function run (28 of 30 and 17 of 20), not in this
 run. Finding L1 stays open: no step after routing checks the queue stages that
 hold repair left below its 0.05 ns margin. The partition's worst hold slack

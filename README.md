@@ -35,7 +35,9 @@ The main branch holds release 2.0's candidate, which recovers standard-cell
 area in the partition and lays the top out again around four smaller
 partitions (section Release 2.0 below). In the project's build of it (run
 23) the partition's whole sign-off ended SIGNOFF PASS, the top passed every
-check but DRC, which runs on its own, and every own check passed. The
+check but DRC, and every own check passed. The top's DRC, run on its own,
+had not finished after three hours (one of the kit's extra-rule decks was
+still running) and has no verdict. The
 release run from a fresh clone has not run yet, so release 2.0 is **not
 signed off**. The table below gives release 1.1's figures.
 
@@ -141,8 +143,8 @@ commit and ran the sign-off with `--record`, which wrote runs/signoff.csv:
 | mutants, partition all / control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
 The partition's whole sign-off passed (DRC, LVS, gate-level simulation,
-power and mutants included). The top passed every check but DRC in one run,
-and its DRC runs on its own. Every own check passed on the same build
+power and mutants included). The top passed every check but DRC in one run;
+its DRC, started on its own, had no verdict when this record was written. Every own check passed on the same build
 (`make own-checks`, 51 minutes): flat timing, scan shift through all
 chains, the four-state run, strict antenna (0 markers), the withdrawn
 shape, series latency and stages, memory enables, figures, excerpts, the
