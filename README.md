@@ -123,8 +123,10 @@ utilization, top 5,261.76 x 2,630.88 um, each with its range as a goal of
 the project's sign-off configuration beside the locked maximum. The golden
 vectors gained a case that catches one more of the partition's mutants.
 
-Run 23 built both levels at THREADS=8 from the commit before the release
-commit and ran the sign-off with `--record`, which wrote runs/signoff.csv:
+Run 23 built both levels at THREADS=8 from commit `90098a1`, whose
+sources, flow and configurations equal those of the release commit
+`44e5cfa`, and ran the sign-off with `--record`, which wrote
+runs/signoff.csv:
 
 | Figure | Release 1.1 | Release 2.0 candidate (run 23) |
 |---|---|---|
