@@ -22,12 +22,15 @@ if {[info exists clock_branches]} {
     lappend roots [[ord::get_db_block] findInst [get_full_name $root]]
   }
 
+  # A block may give its branches leaves of their own
+  if {![info exists clock_branch_leaf_buffer]} { set clock_branch_leaf_buffer $clock_leaf_buffer }
+  if {![info exists clock_branch_cluster_span]} { set clock_branch_cluster_span $clock_cluster_span }
   clock_tree_synthesis -clk_nets [lmap root $roots { [[$root findITerm X] getNet] getName }] \
     -buf_list               $clock_buffers \
     -root_buf               $clock_root_buffer \
-    -sink_clustering_buffer $clock_leaf_buffer \
+    -sink_clustering_buffer $clock_branch_leaf_buffer \
     -sink_clustering_size   $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_span \
+    -sink_clustering_max_diameter $clock_branch_cluster_span \
     -max_skew               $clock_branch_skew
 
   set buffers $roots

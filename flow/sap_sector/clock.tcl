@@ -25,6 +25,12 @@ set clock_max_skew     0.15
 set clock_branch_skew   0.02
 set clock_branch_offset 8.0
 
+# The branches keep leaves of buf_4 within 60 um. With the main tree's buf_2
+# leaves spanning 100 um, the bank's registers arrived 33 to 80 ps after its
+# A_CLK at the slow corner, over the branch's 40 ps.
+set clock_branch_leaf_buffer  sg13g2_buf_4
+set clock_branch_cluster_span 60
+
 set clock_branches {}
 foreach {name pattern} [list bank0 $bank0_pattern bank1 $bank1_pattern] {
   set banks {}
