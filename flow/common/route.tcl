@@ -60,6 +60,15 @@ extract_parasitics -ext_model_file $rcx_rules
 remove_fillers
 global_route -start_incremental
 repair_design -case_ports
+
+# Hold repair on the estimated wires left segment stages alone at 0.05 ns of
+# slack, and some of them end below that on the routed wires. Every endpoint
+# under the segments' margin is repaired again on the extracted routes.
+if {[info exists segment_hold_margin]} {
+  memory_hold_uncertainty 1
+  repair_timing -hold -hold_margin $segment_hold_margin
+  memory_hold_uncertainty 0
+}
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
