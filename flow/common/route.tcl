@@ -59,16 +59,17 @@ detailed_route -output_drc $reports/5_route.drc.rpt \
 extract_parasitics -ext_model_file $rcx_rules
 remove_fillers
 global_route -start_incremental
-repair_design -case_ports
 
 # Hold repair on the estimated wires left segment stages alone at 0.05 ns of
 # slack, and some of them end below that on the routed wires. Every endpoint
-# under the segments' margin is repaired again on the extracted routes.
+# under the segments' margin is repaired again on the extracted routes,
+# before the load repair, which then sees the hold cells' wires.
 if {[info exists segment_hold_margin]} {
   memory_hold_uncertainty 1
   repair_timing -hold -hold_margin $segment_hold_margin
   memory_hold_uncertainty 0
 }
+repair_design -case_ports
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
