@@ -531,10 +531,15 @@ through and found sound.
        +0.032 ns at the fast corner (``g_stage[62].held[0]`` to
        ``g_stage[61].held[0]``), and no flow step checks them again.
      - moderate
-     - Open. The sign-off's hold check holds them at 0 ns and passes; a
-       recheck of the left stages after routing, with repair of any below
-       0.05 ns, is to follow.
-     - sign-off slack of run 22 (+0.032 ns)
+     - Partly closed. After the detailed route is extracted, hold is
+       repaired again at the segments' 0.05 ns margin, before the load
+       repair (commits 57f0b34 and 062700e): every endpoint then holds by
+       0.050 ns on the router's extraction. The touched nets are routed
+       again, after which 19 stage inputs hold by less than 0.05 ns on the
+       router's extraction (worst +0.045 ns) and the sign-off's worst is
+       +0.040 ns (``g_stage[37].held[4]`` to ``g_stage[36].held[4]``). The
+       sign-off's hold check holds them at 0 ns and passes.
+     - sign-off slack of run 22 (+0.032 ns) and run 24
    * - L2
      - A stage gate whose test enable comes through one inverter stays shut
        in shift, yet stitching accepted it, since its search for scan_en

@@ -52,19 +52,19 @@ SPEF. A single file for all three corners would have moved the top's worst
 setup slack by 12 ps. The reference pins are listed below, and each serves
 both modes.
 
-========== ======== ======= ================================================================
+========== ======== ======= =================================================================
 Level      Clock    Corner  Reference pin
-========== ======== ======= ================================================================
-sap_sector core_clk slow    ``u_search.u_sums.step_previous[4]$_DFF_P_/CLK``
-sap_sector core_clk typical ``g_beam[0].u_lane_b.accumulator_im[6]$_DFF_P_/CLK``
-sap_sector core_clk fast    ``u_search.u_cordic.y5[11]$_DFF_P_/CLK``
-sap_top    core_clk slow    ``u_handover.g_store[1].g_pair[0].left_quality[15]$_DFF_P_/CLK``
-sap_top    core_clk typical ``u_handover.g_store[0].g_pair[0].left_fit$_DFF_P_/CLK``
-sap_top    core_clk fast    ``u_sounding_store.store_state[3]$_DFFE_PP0P_/CLK``
-sap_top    reg_clk  slow    ``u_reg_frontend.reg_rdata[16]$_DFFE_PP0P_/CLK``
-sap_top    reg_clk  typical ``u_reg_crossing.u_acknowledge_sync.stage1$_DFF_PP0_/CLK``
-sap_top    reg_clk  fast    ``u_reg_frontend.access_wdata[25]$_DFFE_PP_/CLK``
-========== ======== ======= ================================================================
+========== ======== ======= =================================================================
+sap_sector core_clk slow    ``u_series_store.bank0_q[54]$_DFF_P_/CLK``
+sap_sector core_clk typical ``u_series_store.bank1_q[29]$_DFF_P_/CLK``
+sap_sector core_clk fast    ``u_search_queue.g_stage[31].held[19]$_DFF_P_/CLK``
+sap_top    core_clk slow    ``u_sounding_collect.sounding_data[23]$_DFF_P_/CLK``
+sap_top    core_clk typical ``u_handover.g_store[1].g_pair[2].right_quality[15]$_DFF_P_/CLK``
+sap_top    core_clk fast    ``u_handover.g_store[0].g_pair[0].right_quality[13]$_DFF_P_/CLK``
+sap_top    reg_clk  slow    ``u_reg_frontend.state[0]$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  typical ``u_reg_frontend.reg_rdata[27]$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  fast    ``u_reg_frontend.access_addr[7]$_DFFE_PP_/CLK``
+========== ======== ======= =================================================================
 
 ``make handoff-sdc-check`` reads each delivered file in a timing session of
 its own with only the hand-off netlist, the corner's SPEF and the Liberty of
@@ -74,8 +74,8 @@ the port paths, with the block's own constraint file read as the sign-off
 reads it, on the same netlist and parasitics, and fails on a difference
 over 1 ps, on a name that matches nothing or on a file that reads a script.
 Both modes of both levels agree to the picosecond at every corner, and the
-worst slacks equal the sign-off's (partition setup +0.879 ns and hold
-+0.037 ns, top +0.878 ns and +0.119 ns, in run 23).
+worst slacks equal the sign-off's (partition setup +0.900 ns and hold
++0.040 ns, top +1.452 ns and +0.097 ns, in run 24).
 
 Outline and layers
 ==================
@@ -118,8 +118,8 @@ from the TopMetal1 pins, are given below.
 ========== ================= ================= ========================
 Rail       Partition         Top               Sum, of 2%
 ========== ================= ================= ========================
-VDD        0.044%            0.083%            0.127%
-VSS        0.067%            0.063%            0.129%
+VDD        0.048%            0.079%            0.127%
+VSS        0.059%            0.055%            0.114%
 ========== ================= ================= ========================
 
 The block thus leaves more than 1.8% of each rail's 2% unused. The chip's
@@ -147,8 +147,8 @@ scan_in/out    own      4.0 ns      4.0 ns       shift mode only
 ============== ======== =========== ============ ============================
 
 The clock arrival at the top's port registers, from the clock pin, is
-2.68 to 2.76 ns for ``core_clk`` and 0.66 ns for ``reg_clk`` at the slow
-corner, and 1.18 to 1.21 ns and 0.30 ns at the fast corner
+2.58 to 2.64 ns for ``core_clk`` and 0.71 to 0.72 ns for ``reg_clk`` at the
+slow corner, and 1.14 to 1.18 ns and 0.31 ns at the fast corner
 (``make figures``). The chip's clock tree must deliver both clocks to the
 block's clock pins balanced to the chip's registers that talk to these
 ports, with these insertion delays taken into account.
@@ -176,7 +176,7 @@ Scan and test
 In scan shift both clocks run at 25 MHz with ``scan_en`` and ``test_mode``
 at 1. In ``test_mode`` every reset synchronizer takes its output from the
 reset port, so scan controls every reset. The block has 56 chains: 48 pass
-through the partitions (12 each, 384 to 448 flip-flops) and 8 through the
+through the partitions (12 each, 384 to 469 flip-flops) and 8 through the
 top's own logic (seven of 189 or 190 flip-flops on ``core_clk`` and the
 last, on ``scan_in[55]``, of 86 on ``reg_clk``). No chain inverts. The chain
 tables give each chain's clock, length, ports and first and last flip-flop,
@@ -214,7 +214,7 @@ a port: the register map, the sounding word, the stream timing, the
 throughput and the handover rule are those of release 1.1, and release
 1.1's testbench passes unchanged on the RTL and on the netlists of both
 levels. The partition's routed standard-cell area falls from 669,915 to
-568,098 um2 (15.2%), and with it both outlines. For the chip:
+565,128 um2 (15.6%, run 24), and with it both outlines. For the chip:
 
 - The block's outline shrinks from 5,443.20 x 2,721.60 um to 5,261.76 x
   2,630.88 um, still 2:1, and the keep-out moves with the northeast corner

@@ -334,15 +334,15 @@ its address register to the cross-product register and compares the word.
 The sign-off's bench admits no bound checker, so the check runs beside it.
 
 The worst setup slack into each stage, at the slow corner on the sign-off's
-parasitics (``make series-stages``, run 23), is given in the following table.
+parasitics (``make series-stages``, run 24), is given in the following table.
 
 ===== =================================================== ====== ===========
 Stage Path                                                Ends   Slack (ns)
 ===== =================================================== ====== ===========
-1     address register to A_ADDR and A_MEN of both banks  22     +5.088
-2     A_DOUT to bank output register                      128    +1.391
-3     bank output register to merge register              99     +1.841
-4     merge register to cross-product register            99     +1.172
+1     address register to A_ADDR and A_MEN of both banks  22     +4.920
+2     A_DOUT to bank output register                      128    +1.343
+3     bank output register to merge register              99     +2.311
+4     merge register to cross-product register            99     +1.315
 ===== =================================================== ====== ===========
 
 The cross-product register holds the least margin, because of the
@@ -686,14 +686,14 @@ partition has 48 TopMetal1 pin shapes per net (its 16 straps, each with a
 stub at the north and the south edge). The top has 121 per net on the
 partitions' strap lines (64 at the south edge, 52 at the north edge and 5
 short pieces between), and the chip's TopMetal2 grid connects to them. The static drops
-at the typical corner and the workload's power, from run 23, are given
+at the typical corner and the workload's power, from run 24, are given
 below with their sum per rail.
 
 ========== ================= ================= ================= ==========
 Rail       Partition         Top               Sum               Limit
 ========== ================= ================= ================= ==========
-VDD        0.044%            0.083%            0.127%            2%
-VSS        0.067%            0.063%            0.129%            2%
+VDD        0.048%            0.079%            0.127%            2%
+VSS        0.059%            0.055%            0.114%            2%
 ========== ================= ================= ================= ==========
 
 Scan
@@ -714,7 +714,7 @@ tail is a scan flip-flop, the 63 stages behind it stay ``sg13g2_dfrbpq_1``,
 and a chain enters the column at the tail's scan input and leaves it at the
 head's output. Stitching stops on a segment that is not such a shift path,
 and every chain check counts a segment's flip-flops in its chain, which then
-holds 384 to 448 flip-flops.
+holds 384 to 469 flip-flops.
 
 Throughput
 ==========
@@ -789,9 +789,9 @@ glue and resets           1         64      4         659
 total                               3,993   1,411     92,186
 ========================= ========= ======= ========= ==========
 
-After placement, clock-tree synthesis and repair, each partition holds 32,820
-placed logic cells and the top 7,652 (fill, tap and antenna cells left out,
-``make figures``), 138,932 in all, 1.62 times the plan's 86,000. Release 1.1
+After placement, clock-tree synthesis and repair, each partition holds 32,869
+placed logic cells and the top 7,740 (fill, tap and antenna cells left out,
+``make figures``, run 24), 139,216 in all, 1.62 times the plan's 86,000. Release 1.1
 placed 38,845 and 7,906, 163,286 in all.
 
 ``make figures`` reports utilization under two names. The starting
@@ -890,15 +890,30 @@ merged top's GDS, in which a diode protects a gate only on the layers up to
 the one that joins it (``make antenna-strict``). Each is seen to fail on a
 bad input kept for it.
 
-Two mutants of the sign-off's draw survive, because neither a port nor a
-memory pin shows them in any cycle:
+The sign-off's draws on release 2.0's RTL leave five mutants that neither
+a port nor a memory pin shows in any cycle of the locked bench, read in the
+RTL as follows:
 
-- the CORDIC's comparison ``y >= 0`` read as ``y >= 1`` at iteration 8,
-  where y = 0 adds or subtracts ``y >>> 7`` = 0 either way, and whose result
-  reaches a memory only through the sounding port, which it leaves unchanged;
-- ``cfg_rvalid`` without reset, which clears at the first clock edge of any
-  reset while the top's return stage is still held in it, and which drives
-  no memory.
+- bit 37 of a lane's imaginary accumulator inverted (partition): its error
+  cancels over the 32 accumulations of a beam, so no port sees it;
+- the clock of shading row 1's gate inverted (partition): the row takes a
+  write half a cycle from the designed edge, which shows only when that
+  row is written while beams are formed, at the cycle where shading takes
+  effect, and no run of the locked bench writes a row then;
+- ``cfg_rvalid`` without reset (partition, control logic), which clears at
+  the first clock edge of any reset while the top's return stage is still
+  held in it, and which drives no memory;
+- the beam table's snoop of configuration writes held off (top, control
+  logic): a write of a beam's steering word no longer reaches the weight
+  generator's prefetched copy, which shows only for a write of the next
+  beam's word, with a new value, between its prefetch and its start, and
+  no run of the locked bench does that;
+- the step-ready flag raised in the cycle that the step word is fetched
+  (top, control logic): it shows only where the sequencer waits at a beam's
+  first element for a fetch that the detector's requests have held off for
+  a whole beam, which the bench does not reach.
+
+Each needs a test of the locked bench to be caught.
 
 Three more change no port, so the sign-off's bench passes them, but each
 changes a memory's enables in every ping. The memory enable check (section

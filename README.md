@@ -13,7 +13,7 @@ store of each partition is rebanked from the withdrawn 2048x64 SRAM onto two
 ![sap_top layout](doc/figures/sap_top.png)
 
 The picture is the routed top with its four partitions, made by
-`make pictures` from the final DEF of run 23 (release 2.0's candidate). The
+`make pictures` from the final DEF of run 24 (release 2.0's candidate). The
 keep-out for the process monitor is the empty northeast corner. Both levels
 at 2,000 pixels, with the macros, partitions, channels, corridor and
 keep-out labelled, are in
@@ -33,13 +33,14 @@ top's, from run 19.
 
 The main branch holds release 2.0's candidate, which recovers standard-cell
 area in the partition and lays the top out again around four smaller
-partitions (section Release 2.0 below). In the project's build of it (run
-23) the partition's whole sign-off ended SIGNOFF PASS, the top passed every
-check but DRC, and every own check passed. The top's DRC, run on its own,
-had not finished after three hours (one of the kit's extra-rule decks was
-still running) and has no verdict. The
-release run from a fresh clone has not run yet, so release 2.0 is **not
-signed off**. The table below gives release 1.1's figures.
+partitions (section Release 2.0 below). The first release run, of commit
+`44e5cfa`, stopped at the project's bank branch check before any sign-off
+check; the flow was repaired (run 24). In the project's build of the
+repaired candidate (run 24) the partition's whole sign-off ended SIGNOFF
+PASS, the top passed every check but DRC in one run, and every own check
+passed; the top's DRC runs on its own (see Open). The release run from a
+fresh clone of the repaired candidate has not run yet, so release 2.0 is
+**not signed off**. The table below gives release 1.1's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -70,10 +71,10 @@ signed off**. The table below gives release 1.1's figures.
 
 | Item | State |
 |---|---|
-| placed cells | 138,932 logic cells over both levels in release 2.0's candidate, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
-| release 2.0 | candidate built and checked (run 23): partition 563,208 um2 of routed cells, 15.9% below release 1.1, SIGNOFF PASS in the project's build; the release run (`make signoff RELEASE=1` from a fresh clone), the hand-off records of 2.0 and the targets table from that run are still to come |
-| mutant survivors | two of the partition's draw (28 of 30) need a change of the locked bench: a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, and a shading row gate's clock inverted, which shows only for a write of that row while beams are formed (run 23) |
-| queue stage hold (design review L1) | no step after routing checks the queue stages that hold repair left under its 0.05 ns margin; sign-off hold passes at +0.037 ns, flat timing at +0.039 ns |
+| placed cells | 139,216 logic cells over both levels in release 2.0's candidate, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
+| release 2.0 | repaired candidate built and checked (run 24): partition 565,128 um2 of routed cells, 15.6% below release 1.1, SIGNOFF PASS in the project's build; the top's DRC in a run of its own has no verdict yet; the release run (`make signoff RELEASE=1` from a fresh clone) and the targets table from that run are still to come |
+| mutant survivors | five need a change of the locked bench (specification, section Verification): of the partition's draw (28 of 30, 19 of 20) a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset; of the top's control draw (17 of 20) the beam table's snoop of configuration writes held off and the step-ready flag raised a cycle early (runs 23 and 24) |
+| queue stage hold (design review L1) | partly closed: hold is repaired again on the extracted routes at 0.05 ns, but after the touched nets are routed again 19 stage inputs hold by less than 0.05 ns on the router's extraction (worst +0.045 ns); sign-off hold passes at +0.040 ns, flat timing at +0.042 ns (run 24) |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 
 ## Release 2.0 (in work)
@@ -125,36 +126,50 @@ vectors gained a case that catches one more of the partition's mutants.
 
 Run 23 built both levels at THREADS=8 from commit `90098a1`, whose
 sources, flow and configurations equal those of the release commit
-`44e5cfa`, and ran the sign-off with `--record`, which wrote
-runs/signoff.csv:
+`44e5cfa`. The release run of `44e5cfa` from a fresh clone then stopped
+after 138 s at `make check-bank-branch`, before any sign-off check: the
+clock tree's new `sg13g2_buf_2` leaves, spanning up to 100 um, had also
+gone into the series banks' branches, whose registers then arrived 33 to
+80 ps after the bank's A_CLK, over the branch's 40 ps. Run 23 had not run
+the steps that `make signoff` runs between the partition's build and its
+sign-off. The branches now keep leaves of `sg13g2_buf_4` within 60 um
+(commit `9167e90`), and hold is repaired again on the extracted routes at
+the segments' 0.05 ns margin ahead of the load repair (design review L1,
+commits `57f0b34` and `062700e`).
 
-| Figure | Release 1.1 | Release 2.0 candidate (run 23) |
+Run 24 built both levels of commit `062700e` at THREADS=8, passed the bank
+branch check, ran the sign-off with `--record`, which wrote
+runs/signoff.csv (commit `e490d63`), and ran every own check:
+
+| Figure | Release 1.1 | Release 2.0 candidate (run 24) |
 |---|---|---|
-| partition routed standard-cell area, sign-off `cell_area_um2` | 669,915 um2 | 563,208 um2 (-15.9%; target at most 569,400) |
+| partition routed standard-cell area, sign-off `cell_area_um2` | 669,915 um2 | 565,128 um2 (-15.6%; target at most 569,400) |
 | partition synthesized | 33,433 cells, 537,463 um2 | 28,085 cells, 470,298 um2 |
 | partition outline | 1,288.32 x 1,708.56 um | 1,250.40 x 1,655.64 um |
 | top outline | 5,443.20 x 2,721.60 um | 5,261.76 x 2,630.88 um |
-| partition setup / hold | +1.361 / +0.094 ns | +0.879 / +0.037 ns |
-| top setup / hold | +1.451 / +0.085 ns | +0.878 / +0.119 ns |
-| flat timing setup / hold | +1.366 / +0.088 ns | +1.015 / +0.039 ns |
+| partition setup / hold | +1.361 / +0.094 ns | +0.900 / +0.040 ns |
+| top setup / hold | +1.451 / +0.085 ns | +1.452 / +0.097 ns |
+| flat timing setup / hold | +1.366 / +0.088 ns | +1.044 / +0.042 ns |
 | snapshot throughput | 2,087 cycles | 2,087 cycles |
-| power at the workload, partition / design | 30.6 / 128.75 mW | 23.7 / 100.96 mW |
-| placed logic cells, all levels | 163,318 | 138,932 |
-| static IR drop VDD, partition + top | 0.065% + 0.108% | 0.044% + 0.083% |
-| static IR drop VSS, partition + top | 0.042% + 0.084% | 0.067% + 0.063% |
+| power at the workload, partition / design | 30.6 / 128.75 mW | 24.2 / 103.26 mW |
+| placed logic cells, all levels | 163,318 | 139,216 |
+| static IR drop VDD, partition + top | 0.065% + 0.108% | 0.048% + 0.079% |
+| static IR drop VSS, partition + top | 0.042% + 0.084% | 0.059% + 0.055% |
 | mutants, partition all / control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
 The partition's whole sign-off passed (DRC, LVS, gate-level simulation,
 power and mutants included). The top passed every check but DRC in one run;
-its DRC, started on its own, had no verdict when this record was written. Every own check passed on the same build
-(`make own-checks`, 51 minutes): flat timing, scan shift through all
-chains, the four-state run, strict antenna (0 markers), the withdrawn
-shape, series latency and stages, memory enables, figures, excerpts, the
-hand-off with its constraint check, repeat and comparison, each with its
-failing case. `make handoff-compare` finds all 32 files different from
-release 1.1, each with its reason, and the hand-off records in doc/handoff/
-are this build's. What is left for the release is the release commit's run
-from a fresh clone.
+its DRC runs on its own. Every own check passed on the same build (63
+minutes): flat timing, scan shift through all chains, the four-state run,
+strict antenna (0 markers), the withdrawn shape, series latency and stages,
+memory enables, figures, excerpts, the hand-off with its constraint check,
+repeat and comparison, each with its failing case. `make handoff-compare`
+finds all 32 files different from release 1.1, each with its reason, and
+the hand-off records in doc/handoff/ are this build's. Run 23's top DRC had
+checked the partition's GDS in full, the kit's memories inside it too,
+because it started while the partition's sign-off was still running; the
+memories' own Metal1 pin shapes off the 5 nm grid gave its 14,336 markers
+(runs/r24_release_candidate.rst).
 
 Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
 makes the ECO). Its sign-off compares the project with the locked files of
