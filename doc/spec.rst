@@ -892,7 +892,8 @@ bad input kept for it.
 
 The sign-off's draws on release 2.0's RTL leave five mutants that neither
 a port nor a memory pin shows in any cycle of the locked bench, read in the
-RTL as follows:
+RTL as follows (the sign-off's mutant check at the release bars reported
+the last as equivalent, in run 25):
 
 - bit 37 of a lane's imaginary accumulator inverted (partition): its error
   cancels over the 32 accumulations of a beam, so no port sees it;
@@ -913,7 +914,7 @@ RTL as follows:
   first element for a fetch that the detector's requests have held off for
   a whole beam, which the bench does not reach.
 
-Each needs a test of the locked bench to be caught.
+Each of the first four needs a test of the locked bench to be caught.
 
 Three more change no port, so the sign-off's bench passes them, but each
 changes a memory's enables in every ping. The memory enable check (section

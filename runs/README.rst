@@ -34,6 +34,7 @@ Run Level and change                 Stage       WNS      TNS    Hold   Overflow
 22  sap_sector, area recovery        GDS         +1.173   0      +0.032 -        0     568,098      r22_area_recovery.rst
 23  sap_sector, 2.0 candidate        sign-off    +0.879   0      +0.037 -        0     563,208      r23_release_candidate.rst
 24  sap_sector, repaired candidate   sign-off    +0.900   0      +0.040 -        0     565,128      r24_release_candidate.rst
+25  both levels, release 2.0         sign-off    +0.900   0      +0.040 -        0     565,128      r25_release_signoff.rst
 === ================================ =========== ======== ====== ====== ======== ===== ============ ================================
 
 The synthesis slack of run 1 is an estimate before any repair, with wires by
@@ -48,4 +49,6 @@ router ended with no violation. In run 19 the ECO'd top has setup +1.451 ns,
 hold +0.085 ns and 154,137 um2, and passed DRC with the kit's extra rules.
 Run 23's top, on the same partitions, has setup +0.878 ns, hold +0.119 ns
 and 153,060 um2; its DRC, run on its own, had not ended. Run 24's top has
-setup +1.452 ns, hold +0.097 ns and 153,585 um2.
+setup +1.452 ns, hold +0.097 ns and 153,585 um2, as does run 25's, whose
+layouts have the same bytes; run 25's top passed DRC with the kit's extra
+rules.

@@ -13,7 +13,7 @@ store of each partition is rebanked from the withdrawn 2048x64 SRAM onto two
 ![sap_top layout](doc/figures/sap_top.png)
 
 The picture is the routed top with its four partitions, made by
-`make pictures` from the final DEF of run 24 (release 2.0's candidate). The
+`make pictures` from the final DEF of run 24 (release 2.0, the same bytes in run 25). The
 keep-out for the process monitor is the empty northeast corner. Both levels
 at 2,000 pixels, with the macros, partitions, channels, corridor and
 keep-out labelled, are in
@@ -22,62 +22,56 @@ keep-out labelled, are in
 
 ## Status
 
-The last release, 1.1, is **signed off**. A fresh clone of its release commit
-`9d7a71d` (VERSION 1.1) with an empty build folder ran `make signoff
-RELEASE=1 THREADS=9` (run 19 in runs/): `sap_sector` and `sap_top_eco` each
+Release 2.0 is **signed off**. A fresh clone of its release commit
+`699f2a5` (VERSION 2.0) with an empty build folder ran `make signoff
+RELEASE=1 THREADS=8` (run 25 in runs/): `sap_sector` and `sap_top` each
 ended SIGNOFF PASS at the release bars, with the record check and nothing
-pending, and every own check passed, in 242 minutes. The table below gives
-that release's figures. The partition's layout has the bytes of runs 15 to
-17, so rows marked run 15 stand for it; the top's figures are the ECO'd
-top's, from run 19.
-
-The main branch holds release 2.0's candidate, which recovers standard-cell
-area in the partition and lays the top out again around four smaller
-partitions (section Release 2.0 below). The first release run, of commit
-`44e5cfa`, stopped at the project's bank branch check before any sign-off
-check; the flow was repaired (run 24). In the project's build of the
-repaired candidate (run 24) the partition's whole sign-off ended SIGNOFF
-PASS, the top passed every check but DRC in one run, and every own check
-passed; the top's DRC runs on its own (see Open). The release run from a
-fresh clone of the repaired candidate has not run yet, so release 2.0 is
-**not signed off**. The table below gives release 1.1's figures.
+pending, and every own check passed, in 206 minutes. The clone stood where
+the sign-off finds no locked files, so its lock check had nothing to
+compare (N/A at both levels); `signoff lock` on the same commit in the
+project's checkout passed. The table below gives release 2.0's figures;
+the layout of both levels has the bytes of run 24's build, whose figures
+the record holds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.361 ns, hold +0.094 ns | run 15 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.451 ns, hold +0.085 ns (partitions by their views; release 1.0.1: +1.456 and +0.083 ns) | run 19 |
-| flat timing across the hierarchy | not negative | setup +1.366 ns (slow), hold +0.088 ns (fast) | run 19, make flat-timing |
-| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 19 |
-| partition cells | 33,433 estimate, 38,000 ceiling | 33,433 synthesized | run 15, make size-units |
-| top's own cells | 3,845 estimate, 20,000 ceiling | 3,875 synthesized (release 1.0.1: 3,845) | run 19 |
-| placed cells, all levels | about 86,000 planned | 163,318 logic cells (4 x 38,845 + 7,938) | run 19, make figures |
-| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 52.9% (outline snapped to sites and rows), top 61.3% (partitions and sounding stores as macros, keep-out left in the core) | run 17, make figures |
-| free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 39.4% at the floorplan and 40.8% after placement, top 2.4% and 2.7% | run 15, make figures |
-| partition outline | 2,180,000 to 2,210,000 um2 | 1,288.32 x 1,708.56 um, 2,201,172 um2 | run 15 |
-| top outline, 2:1 | 14,700,000 to 14,880,000 um2 | 5,443.20 x 2,721.60 um, 14,814,213 um2 | run 15 |
-| channels between partitions | at most 50 um | 29.76 um | runs/r04 |
-| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 19 |
-| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +5.047, +1.361, +7.936, +1.400 ns | run 19 |
-| core_clk at port registers (slow) | reported | partition 1.417 to 1.503 ns (skew 0.086), top 2.502 to 2.566 ns (0.063) | run 19, make figures |
-| reg_clk at port registers (slow) | reported | 0.783 to 0.801 ns (skew 0.018) | run 19, make figures |
-| scan chains | at most 600 flops, one clock | 462 to 463 (partition), 86 to 196 (top) | run 19, make scan-shift |
-| static IR drop, VDD | 1.0% a level, 2% summed | 0.065% + 0.108% = 0.173% | run 19 |
-| static IR drop, VSS | 1.0% a level, 2% summed | 0.042% + 0.084% = 0.126% | run 19 |
-| power at the workload | not specified | partition 30.6 mW, whole design 128.75 mW (128.747; release 1.0.1: 128.75 mW) | run 19 |
-| routing, DRC, LVS | clean | clean at both levels; the ECO'd top with the kit's extra rules, the partition with them in run 15 (left out at the release bars, over 10,000 cells) | run 19 |
-| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 19 |
+| core clock, partition | 102.4 MHz (9.765625 ns) | setup +0.900 ns, hold +0.040 ns | run 25 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.452 ns, hold +0.097 ns (partitions by their views) | run 25 |
+| flat timing across the hierarchy | not negative | setup +1.044 ns (slow), hold +0.042 ns (fast) | run 25, make flat-timing |
+| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 25 |
+| partition routed standard-cell area | at most 569,400 um2 (15% below release 1.1's 669,915) | 565,128 um2, 15.6% below | run 25, sign-off `cell_area_um2` |
+| partition cells | 28,085 estimate, 38,000 ceiling | 28,085 synthesized, 470,298 um2 | run 25, make size-units |
+| top's own cells | 3,893 estimate, 20,000 ceiling | 3,893 synthesized | run 25 |
+| placed cells, all levels | about 86,000 planned | 139,216 logic cells (4 x 32,869 + 7,740) | run 25, make figures |
+| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 53.05%, top 61.85% (partitions and sounding stores as macros, keep-out left in the core) | run 25, make figures |
+| free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 36.09% at the floorplan and 37.46% after placement, top 2.60% and 2.93% | run 25, make figures |
+| partition outline | 2,055,000 to 2,085,000 um2 (the project's goal), at most 2,201,200 um2 (locked) | 1,250.40 x 1,655.64 um, 2,070,212 um2 | run 25 |
+| top outline, 2:1 | 13,740,000 to 13,940,000 um2 (the project's goal), at most 14,814,300 um2 (locked) | 5,261.76 x 2,630.88 um, 13,843,059 um2 | run 25 |
+| channels between partitions | at most 50 um | 29.76 um | run 25, final DEF |
+| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 25 |
+| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +4.920, +1.343, +2.311, +1.315 ns | run 25 |
+| core_clk at port registers (slow) | reported | partition 1.407 to 1.591 ns (skew 0.184), top 2.580 to 2.644 ns (0.064) | run 25, make figures |
+| reg_clk at port registers (slow) | reported | 0.709 to 0.716 ns (skew 0.007) | run 25, make figures |
+| scan chains | at most 600 flops, one clock | 384 to 469 (partition), 86 to 190 (top's own) | run 25, make scan-shift |
+| static IR drop, VDD | 1.0% a level, 2% summed | 0.048% + 0.079% = 0.127% | run 25 |
+| static IR drop, VSS | 1.0% a level, 2% summed | 0.059% + 0.055% = 0.114% | run 25 |
+| power at the workload | not specified | partition 24.2 mW, whole design 103.26 mW | run 25 |
+| routing, DRC, LVS | clean | clean at both levels; the top with the kit's extra rules, the partition with them in run 24 (left out at the release bars, over 10,000 cells) | runs 24 and 25 |
+| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 25 |
+
+Release 1.1 (commit `9d7a71d`, run 19) stays signed off as it was; its
+figures are in section Release 1.1 below.
 
 ## Open
 
 | Item | State |
 |---|---|
-| placed cells | 139,216 logic cells over both levels in release 2.0's candidate, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
-| release 2.0 | repaired candidate built and checked (run 24): partition 565,128 um2 of routed cells, 15.6% below release 1.1, SIGNOFF PASS in the project's build; the top's DRC in a run of its own has no verdict yet; the release run (`make signoff RELEASE=1` from a fresh clone) and the targets table from that run are still to come |
-| mutant survivors | five need a change of the locked bench (specification, section Verification): of the partition's draw (28 of 30, 19 of 20) a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset; of the top's control draw (17 of 20) the beam table's snoop of configuration writes held off and the step-ready flag raised a cycle early (runs 23 and 24) |
+| placed cells | 139,216 logic cells over both levels in release 2.0, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
+| mutant survivors | four need a change of the locked bench (specification, section Verification): of the partition's draw (28 of 30, 19 of 20) a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset; of the top's control draw (18 of 20) the beam table's snoop of configuration writes held off. The step-ready flag raised a cycle early, a survivor of an earlier draw, was reported equivalent at the release bars (run 25) |
 | queue stage hold (design review L1) | partly closed: hold is repaired again on the extracted routes at 0.05 ns, but after the touched nets are routed again 19 stage inputs hold by less than 0.05 ns on the router's extraction (worst +0.045 ns); sign-off hold passes at +0.040 ns, flat timing at +0.042 ns (run 24) |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
 
-## Release 2.0 (in work)
+## Release 2.0
 
 Release 2.0 cuts the partition's routed standard-cell area by at least 15%
 (at most 569,400 um2 against 669,915 um2) without changing what is seen at
@@ -141,7 +135,7 @@ Run 24 built both levels of commit `062700e` at THREADS=8, passed the bank
 branch check, ran the sign-off with `--record`, which wrote
 runs/signoff.csv (commit `e490d63`), and ran every own check:
 
-| Figure | Release 1.1 | Release 2.0 candidate (run 24) |
+| Figure | Release 1.1 | Release 2.0 (run 24, the same bytes in run 25) |
 |---|---|---|
 | partition routed standard-cell area, sign-off `cell_area_um2` | 669,915 um2 | 565,128 um2 (-15.6%; target at most 569,400) |
 | partition synthesized | 33,433 cells, 537,463 um2 | 28,085 cells, 470,298 um2 |
@@ -158,8 +152,9 @@ runs/signoff.csv (commit `e490d63`), and ran every own check:
 | mutants, partition all / control | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
 The partition's whole sign-off passed (DRC, LVS, gate-level simulation,
-power and mutants included). The top passed every check but DRC in one run;
-its DRC runs on its own. Every own check passed on the same build (63
+power and mutants included). The top passed every check but DRC in one run,
+and DRC with the kit's extra rules in a run of its own (8,743 s). Every own
+check passed on the same build (63
 minutes): flat timing, scan shift through all chains, the four-state run,
 strict antenna (0 markers), the withdrawn shape, series latency and stages,
 memory enables, figures, excerpts, the hand-off with its constraint check,
@@ -170,6 +165,16 @@ checked the partition's GDS in full, the kit's memories inside it too,
 because it started while the partition's sign-off was still running; the
 memories' own Metal1 pin shapes off the 5 nm grid gave its 14,336 markers
 (runs/r24_release_candidate.rst).
+
+The release commit `699f2a5` (VERSION 2.0, with run 24's record) then ran
+`make signoff RELEASE=1 THREADS=8` from a fresh clone with an empty build
+folder (run 25): SIGNOFF PASS at both levels at the release bars with the
+record check, every own check passing, in 206 minutes, on layouts with the
+bytes of run 24's. The top's mutant draw at the release bars caught 28 of
+30 and 18 of 20; of its survivors, three change only memory enables, which
+`make memory-enables` fails, and one, the beam table's snoop of
+configuration writes held off, needs a locked-bench test (specification,
+section Verification).
 
 Release 1.1 still rebuilds from its commit `9d7a71d` (`make signoff` there
 makes the ECO). Its sign-off compares the project with the locked files of
