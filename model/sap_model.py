@@ -505,15 +505,19 @@ def apply_handover(words):
 
 
 class Top:
-    """The top with four partitions, without back-pressure on the stream, so that no ping is dropped."""
+    """The top with four partitions, without back-pressure on the stream, so that no store is busy."""
 
     def __init__(self):
         self.sectors = [Sector() for _ in range(SECTORS)]
         self.strobe_enable = 0
         self.ping_counters = [0] * SECTORS
         self.oldest = 0
+        self.finished = 0
         self.assembly = {}
         self.collected = [0] * SECTORS
+        self.delivered = [0] * SECTORS
+        self.lost = set()
+        self.dropped = 0
         self.discarded = 0
         self.sent = 0
         self.stream = []
@@ -540,7 +544,7 @@ class Top:
         registers = {
             TOP_ID:        TOP_ID_VALUE,
             TOP_CONTROL:   self.strobe_enable,
-            TOP_DROPPED:   0,
+            TOP_DROPPED:   min(self.dropped, 0xFFFF),
             TOP_DISCARDED: min(self.discarded, 0xFFFF),
             TOP_STATUS:    status,
             TOP_SENT:      self.sent & 0xFFFF,
@@ -575,19 +579,28 @@ class Top:
 
     def store(self, sector, word):
         ping = field(word, 60, 4)
+        self.delivered[sector] += 1
         if ping not in (self.oldest, (self.oldest + 1) % PING_MODULUS):
             self.discarded += 1
-            return
+            if ping not in self.lost:
+                self.lost.add(ping)
+                self.dropped += 1
+        elif ping not in self.lost:
+            words = self.assembly.setdefault(ping, [None] * STORE_WORDS)
+            address = sector * BEAMS + field(word, 54, 6)
+            if words[address] is not None:
+                raise ValueError("ping %d sector %d beam %d arrived twice" % (ping, sector, address % BEAMS))
+            words[address] = word | sector << 48
 
-        words = self.assembly.setdefault(ping, [None] * STORE_WORDS)
-        address = sector * BEAMS + field(word, 54, 6)
-        if words[address] is not None:
-            raise ValueError("ping %d sector %d beam %d arrived twice" % (ping, sector, address % BEAMS))
-        words[address] = word | sector << 48
-
-        while self.oldest in self.assembly and None not in self.assembly[self.oldest]:
-            self.send(apply_handover(self.assembly.pop(self.oldest)))
-            self.oldest = (self.oldest + 1) % PING_MODULUS
+        # Ping k is finished once every sector has delivered its 64 soundings
+        while min(self.delivered) >= BEAMS * (self.finished + 1):
+            if self.oldest in self.lost:
+                self.lost.discard(self.oldest)
+                self.assembly.pop(self.oldest, None)
+            else:
+                self.send(apply_handover(self.assembly.pop(self.oldest)))
+            self.finished += 1
+            self.oldest = self.finished % PING_MODULUS
 
     def send(self, words):
         for address, word in enumerate(words):

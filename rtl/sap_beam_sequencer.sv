@@ -84,7 +84,11 @@ module sap_beam_sequencer #(
   // stage that becomes next cycle's write, so that the weight pipeline starts
   // a cycle before the data. A beam starts only with its steps fetched, and a
   // configuration read of SHADE borrows the shading multiplexer for a cycle.
-  assign issue      = (state == RUN) & ~write_next & ~shade_read & ((element != 5'd0) | step_ready);
+  // A beam's last read waits while the beam before is still offered, since
+  // its result would replace the lanes' held one.
+  assign issue      = (state == RUN) & ~write_next & ~shade_read
+                    & ((element != 5'd0) | step_ready)
+                    & ((element != 5'd31) | ~pending);
   assign last_issue = issue & (element == 5'd31) & (beam == LAST_BEAM);
   assign fetch_beam = (element == 5'd0) ? beam : beam + BEAM_STEP;
 

@@ -52,7 +52,8 @@ module sap_detector (
     SWEEP_SCAN,
     SWEEP_READ,
     SWEEP_DATA,
-    SWEEP_PUSH
+    SWEEP_PUSH,
+    PUSH_WAIT
   } state_t;
 
   // Queue entry fields
@@ -82,6 +83,7 @@ module sap_detector (
   logic [18:0] word;
   logic [63:0] gate_valid;
   logic [63:0] done;
+  logic        push_owed;
 
   logic        word_open;
   logic [7:0]  word_t0;
@@ -181,6 +183,7 @@ module sap_detector (
       gate_valid       <= '0;
       done             <= '0;
       push_valid       <= 1'b0;
+      push_owed        <= 1'b0;
     end else begin
       sweep_done <= 1'b0;
       push_valid <= 1'b0;
@@ -216,14 +219,19 @@ module sap_detector (
           state <= DECIDE;
         end
 
+        // A closing gate with the queue full keeps its entry until there
+        // is space, and no new pair is taken meanwhile
         DECIDE: begin
           if (close_detected || close_truncated || close_empty) begin
-            push_valid  <= 1'b1;
-            done[beam]  <= 1'b1;
+            push_valid <= ~queue_full;
+            push_owed  <= queue_full;
+            done[beam] <= 1'b1;
           end
           if (word_open || opens) begin
             gate_valid[beam] <= 1'b1;
             state            <= WRITE;
+          end else if ((close_detected || close_truncated || close_empty) && queue_full) begin
+            state <= PUSH_WAIT;
           end else begin
             state <= IDLE;
           end
@@ -231,7 +239,15 @@ module sap_detector (
 
         WRITE: begin
           if (write_grant) begin
-            state <= IDLE;
+            state <= push_owed ? PUSH_WAIT : IDLE;
+          end
+        end
+
+        PUSH_WAIT: begin
+          if (!queue_full) begin
+            push_valid <= 1'b1;
+            push_owed  <= 1'b0;
+            state      <= IDLE;
           end
         end
 

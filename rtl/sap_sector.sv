@@ -42,7 +42,9 @@ module sap_sector #(
 
   logic rst_n;
 
-  sap_reset_sync u_reset_sync (
+  sap_reset_sync #(
+    .ASSERT_AT_EDGE (1'b1)
+  ) u_reset_sync (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),
     .test_mode (test_mode),

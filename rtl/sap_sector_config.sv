@@ -138,10 +138,15 @@ module sap_sector_config #(
   // Beam table access
   // --------------------------------------------------------------------------
 
+  // A detector word holds 19 bits, and the rest of it reads as 0
+  logic detector_word;
+
+  assign detector_word = (request_address[7:6] == 2'b01);
+
   assign table_request = (state == TABLE);
   assign table_write   = request_write;
   assign table_address = request_address[7:0];
-  assign table_wdata   = request_wdata;
+  assign table_wdata   = detector_word ? {13'd0, request_wdata[18:0]} : request_wdata;
 
   // --------------------------------------------------------------------------
   // Registers
@@ -209,7 +214,7 @@ module sap_sector_config #(
     end else if (state == SHADE_DATA) begin
       cfg_rdata <= {16'd0, shade_rdata};
     end else if (state == TABLE_DATA) begin
-      cfg_rdata <= table_rdata;
+      cfg_rdata <= detector_word ? {13'd0, table_rdata[18:0]} : table_rdata;
     end else begin
       cfg_rdata <= '0;
     end

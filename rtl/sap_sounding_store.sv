@@ -51,6 +51,12 @@ module sap_sounding_store (
   logic             last;
   logic             advance;
   logic             oldest_parity;
+  logic             ahead;
+  logic             ping_lost;
+  logic [15:0]      lost;
+  logic [3:0][5:0]  sector_count;
+  logic [3:0][3:0]  sector_ping;
+  logic [3:0]       sector_past;
 
   logic [1:0]       store_select;
   logic [1:0]       store_write;
@@ -65,15 +71,50 @@ module sap_sounding_store (
   assign parity        = ping[0];
   assign oldest_parity = oldest_ping[0];
 
-  // Soundings for a slot that has finished are discarded and counted.
+  // Soundings of a ping beyond the two being assembled are discarded and
+  // counted, and that ping is dropped when its turn comes
   assign in_window  = (ping == oldest_ping) || (ping == oldest_ping + 4'd1);
+  assign ahead      = sounding_valid && !in_window;
+  assign ping_lost  = lost[ping];
   assign accepted   = sounding_valid && in_window && !slot_count[parity][8];
   assign first      = accepted && !slot_started[parity];
   assign store_busy = (store_state[parity] == FULL) || (store_state[parity] == STREAMING);
-  assign dropping   = first ? store_busy : slot_dropping[parity];
+  assign dropping   = first ? (store_busy || ping_lost) : slot_dropping[parity];
   assign store_now  = accepted && !dropping;
   assign last       = accepted && (slot_count[parity] == 9'd255);
-  assign advance    = slot_count[oldest_parity][8];
+
+  // Each sector delivers 64 soundings a ping in ping order, so the oldest
+  // ping finishes once every sector has moved past it
+  for (genvar s = 0; s < 4; s++) begin : g_sector
+    assign sector_past[s] = (sector_ping[s] != oldest_ping);
+  end
+
+  assign advance = &sector_past;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sector_count <= '0;
+      sector_ping  <= '0;
+    end else if (sounding_valid) begin
+      sector_count[sounding_sector] <= sector_count[sounding_sector] + 6'd1;
+      if (sector_count[sounding_sector] == 6'd63) begin
+        sector_ping[sounding_sector] <= sector_ping[sounding_sector] + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lost <= '0;
+    end else begin
+      if (ahead) begin
+        lost[ping] <= 1'b1;
+      end
+      if (advance) begin
+        lost[oldest_ping] <= 1'b0;
+      end
+    end
+  end
 
   // Slots by ping parity
   always_ff @(posedge clk or negedge rst_n) begin
@@ -107,13 +148,13 @@ module sap_sounding_store (
       store_state <= {EMPTY, EMPTY};
       released    <= '0;
     end else begin
-      if (first && !store_busy) begin
+      if (first && !store_busy && !ping_lost) begin
         store_state[parity] <= FILLING;
       end
       if (last && !dropping) begin
         store_state[parity] <= FULL;
       end
-      if (advance && !slot_dropping[oldest_parity]) begin
+      if (advance && !slot_dropping[oldest_parity] && !lost[oldest_ping]) begin
         released[oldest_parity] <= 1'b1;
       end
       if (stream_start) begin
@@ -137,7 +178,7 @@ module sap_sounding_store (
       dropped_event   <= 1'b0;
       discarded_event <= 1'b0;
     end else begin
-      dropped_event   <= first && store_busy;
+      dropped_event   <= (first && store_busy && !ping_lost) || (ahead && !ping_lost);
       discarded_event <= sounding_valid && !accepted;
     end
   end

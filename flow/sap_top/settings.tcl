@@ -107,7 +107,7 @@ set scan_in_port     scan_in
 set scan_out_port    scan_out
 
 # First stages of synchronizers, which end no chain
-set sync_first_stage {*_sync.stage1*}
+set sync_first_stage {*_sync.stage1* *_sync.g_edge.stage1* *_sync.g_async.stage1*}
 
 # Shift registers that scan through their own D pins: none
 set scan_segments    {}
