@@ -110,7 +110,7 @@ reason = "handover, sector and reserved bits of the sounding word, 0 at the part
 scheme = "reset"
 from   = ["core_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, released by the partition's own two-flop synchronizer"
+reason = "sampled by the partition's own two-flop synchronizer, which asserts and releases the reset at core_clk edges"
 
 # In shift the synchronizer is bypassed by test_mode, so the reset comes
 # straight from its port under the tester's control

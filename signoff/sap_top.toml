@@ -81,7 +81,7 @@ reason = "handover, sector and reserved bits that the partition ties to 0 by the
 scheme = "reset"
 from   = ["core_rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "asynchronous assertion, released by two-flop synchronizers in each domain"
+reason = "two-flop synchronizers in each domain; the core one asserts and releases at core_clk edges, the register one asserts asynchronously"
 
 [[crossing]]
 scheme = "synchroniser"
