@@ -75,8 +75,13 @@ set_output_delay {*}$outside -min 0.0             [get_ports {scan_out[*]}]
 # Reset
 # ============================================================================
 
-# core_rst_n is asserted asynchronously and released through the partition's
-# own synchronizer, so it gets a bound on its wire instead of a port delay.
+# core_rst_n is asynchronous and taken by the partition's own synchronizer,
+# so it gets a bound on its wire instead of a port delay.
 set_max_delay -ignore_clock_latency 4.0 -from [get_ports core_rst_n]
 # Removal at the synchronizer is left to its two stages.
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The synchronizer's first stage samples core_rst_n as data, which counts as
+# timed only with a clocked arrival. The port starts at the clock's edge, and
+# the bound above decides.
+set_input_delay {*}$outside 0.0 [get_ports core_rst_n]

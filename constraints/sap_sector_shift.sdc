@@ -74,3 +74,8 @@ set_output_delay {*}$outside -min 0.0 [get_ports {cfg_ready cfg_rvalid cfg_rdata
 set_max_delay -ignore_clock_latency 20.0 -from [get_ports core_rst_n]
 # The tester releases the reset long before the first shift edge.
 set_false_path -hold -from [get_ports core_rst_n]
+
+# The synchronizer's first stage samples core_rst_n as data, which counts as
+# timed only with a clocked arrival. The port starts at the clock's edge, and
+# the bound above decides.
+set_input_delay {*}$outside 0.0 [get_ports core_rst_n]

@@ -117,9 +117,9 @@ set_output_delay {*}$reg_outside  -min 0.0 [get_ports {scan_out[55]}]
 # Resets
 # ============================================================================
 
-# Both resets are asserted asynchronously and released through two-flop
-# synchronizers, in the top and in each partition. Their wires are bounded
-# within one core period less its uncertainty.
+# Both resets are asynchronous and taken by two-flop synchronizers, in the
+# top and in each partition. Their wires are bounded within one core period
+# less its uncertainty.
 set_max_delay -ignore_clock_latency 9.0 -from [get_ports {core_rst_n reg_rst_n}]
 # Removal at the synchronizers is left to their two stages.
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
