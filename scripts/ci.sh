@@ -141,6 +141,10 @@ check manifest_bad        make handoff-compare-fails
 # quality alone, which release 1.0.1 made
 check handover_case      make handover-case handover-case-fails THREADS="$THREADS"
 
+# A two-lane sector at full input keeps 64 soundings a ping, and fails with
+# the gate step pushing into a full queue
+check lanes2_queue       make lanes2-queue lanes2-queue-fails THREADS="$THREADS"
+
 wait
 collect function_sap_top
 collect function_sap_sector
