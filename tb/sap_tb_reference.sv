@@ -489,6 +489,7 @@ package sap_tb_reference;
     bit     enabled;
     int     errors;
     int     skipped;
+    int     missing [$];
     int     streamed;
     int     detected;
     int     truncated;
@@ -531,6 +532,7 @@ package sap_tb_reference;
       enabled  = 0;
       skipped  = 0;
       streamed = 0;
+      missing.delete();
       expected_ping.delete();
       expected_words.delete();
     endfunction
@@ -612,6 +614,7 @@ package sap_tb_reference;
       ping_field = int'(words[0][63:60]);
       while (expected_ping.size() > 0 && (expected_ping[0] % 16) != ping_field) begin
         $display("BENCH NOTE ping %0d missing from the stream", expected_ping[0]);
+        missing.push_back(expected_ping[0]);
         void'(expected_ping.pop_front());
         for (int i = 0; i < PING_WORDS; i++)
           void'(expected_words.pop_front());

@@ -851,7 +851,7 @@ module sap_top_tb;
                      board.next_expected_ping(), limit_cycles));
   endtask
 
-  task automatic check_counters(input int streamed, input int dropped);
+  task automatic check_counters(input int streamed, input int dropped, input int discarded = 0);
     logic [31:0] data;
     if (board.streamed != streamed)
       fail($sformatf("%0d pings streamed, %0d expected", board.streamed, streamed));
@@ -861,8 +861,8 @@ module sap_top_tb;
     if (data !== 32'(dropped))
       fail($sformatf("DROPPED reads %0d, expected %0d", data, dropped));
     reg_read_word(top_address(TOP_DISCARDED), data);
-    if (data !== 32'h0)
-      fail($sformatf("DISCARDED reads %0d, expected 0", data));
+    if (data !== 32'(discarded))
+      fail($sformatf("DISCARDED reads %0d, expected %0d", data, discarded));
     reg_read_word(top_address(TOP_SENT), data);
     if (data !== 32'(board.streamed))
       fail($sformatf("SENT reads %0d, expected %0d", data, board.streamed));
@@ -1745,6 +1745,18 @@ module sap_top_tb;
       reg_expect(sector_address(s, SEC_DET_BLANK), 32'(3 + s), "DET_BLANK");
     end
 
+    // A detector word keeps bits 18:0 alone, the beam table words beside it all 32
+    for (int s = 0; s < SECTORS; s++) begin
+      reg_write_word(sector_address(s, SEC_STEP + 63), 32'h9E37_79B9 + 32'(s));
+      reg_write_word(sector_address(s, SEC_DETSTATE + 5), 32'hFFFF_FFFF);
+      reg_write_word(sector_address(s, SEC_SPARE), 32'hC6EF_3720 + 32'(s));
+    end
+    for (int s = 0; s < SECTORS; s++) begin
+      reg_expect(sector_address(s, SEC_STEP + 63), 32'h9E37_79B9 + 32'(s), "STEP[63]");
+      reg_expect(sector_address(s, SEC_DETSTATE + 5), 32'h0007_FFFF, "DETSTATE[5] written with ones");
+      reg_expect(sector_address(s, SEC_SPARE), 32'hC6EF_3720 + 32'(s), "SPARE[0]");
+    end
+
     // Unlisted bits and read-only registers
     reg_write_word(sector_address(2, SEC_DET_BLANK), 32'hFFFF_FFFF);
     reg_expect(sector_address(2, SEC_DET_BLANK), 32'hFF, "DET_BLANK written with ones");
@@ -1998,6 +2010,55 @@ module sap_top_tb;
     join
     check_all_spares("after the register traffic");
     check_counters(4 + SWEEP_PINGS, 0);
+    lagging_sector();
+  endtask
+
+  // Sector 0 gets no data in pings 0 to 2, so their sweeps wait for ping 3's
+  // first snapshot. Ping 2 of sectors 1 to 3 arrives while ping 0 is the
+  // oldest, so its 192 soundings are discarded and the ping is dropped.
+  localparam int LAG_PINGS = 7;
+
+  task automatic lagging_sector();
+    int first [SECTORS];
+    int beam;
+
+    pulse_core_reset(CORE_RESET_MIN);
+    core_cycles(20);
+    for (int s = 0; s < SECTORS; s++) begin
+      for (int b = 0; b < BEAMS; b++)
+        reg_write_word(sector_address(s, SEC_STEP + b), $urandom);
+      reg_write_word(sector_address(s, SEC_DET_ON), 32'd3000);
+      reg_write_word(sector_address(s, SEC_DET_OFF), 32'd1200);
+      reg_write_word(sector_address(s, SEC_DET_BLANK), 32'd0);
+      reg_write_word(sector_address(s, SEC_WINDOW), 32'd2);
+      first[s] = drive_ping[s] + 1;
+      for (int p = 0; p < LAG_PINGS; p++) begin
+        beam = (5 + 13 * s + 7 * p) % BEAMS;
+        add_echo(s, first[s] + p, real'(board.sectors[s].steps[beam]), 0, 2, 5000.0, 0.6, 0.05);
+      end
+    end
+    enable_strobes();
+
+    for (int p = 0; p < LAG_PINGS; p++)
+      for (int s = 0; s < SECTORS; s++) begin
+        push_strobe(s, 1, 1'b0);
+        if (s > 0 || p >= 3)
+          push_beats(s, 2 * ELEMENTS, 0);
+        push_wait(s);
+      end
+    for (int p = 0; p < LAG_PINGS; p++) begin
+      for (int s = 0; s < SECTORS; s++)
+        proceed[s] = 1;
+      core_cycles((p < 3) ? 15000 : 5000);
+    end
+    for (int s = 0; s < SECTORS; s++)
+      wait_drained(s);
+    wait_stream(30000);
+
+    if (board.missing.size() != 1 || board.missing[0] != 2)
+      fail($sformatf("pings %p missing from the stream, ping 2 alone expected", board.missing));
+    check_counters(LAG_PINGS - 1, 1, 3 * BEAMS);
+    reg_expect(top_address(TOP_STATUS), 32'(LAG_PINGS), "STATUS after the lagging sector");
   endtask
 
   // ==========================================================================
