@@ -335,6 +335,7 @@ own-checks:
 	$(MAKE) series-latency series-latency-fails series-stages series-stages-fails
 	$(MAKE) memory-enables memory-enables-fails
 	$(MAKE) lanes2-queue lanes2-queue-fails
+	$(MAKE) reset-edge reset-edge-fails
 	$(MAKE) size-units BLOCK=sap_sector
 	$(MAKE) size-units BLOCK=sap_top DESIGN=$(DELIVERED_DESIGN) RESULTS=$(DELIVERED_TOP)
 	$(MAKE) figures figures-fails signoff-excerpt signoff-excerpt-fails
@@ -360,3 +361,4 @@ include mk/handover.mk
 include mk/area.mk
 include mk/floorplan.mk
 include mk/lanes.mk
+include mk/reset.mk

@@ -145,6 +145,10 @@ check handover_case      make handover-case handover-case-fails THREADS="$THREAD
 # the gate step pushing into a full queue
 check lanes2_queue       make lanes2-queue lanes2-queue-fails THREADS="$THREADS"
 
+# The registers before the beam tables' pins clear at a clock edge, and the
+# synchronizers of release 2.0, which cleared them at once, fail
+check reset_edge         make reset-edge reset-edge-fails THREADS="$THREADS"
+
 wait
 collect function_sap_top
 collect function_sap_sector
