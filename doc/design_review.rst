@@ -558,3 +558,50 @@ through and found sound.
        they shift only while scan_en opens their gates (commit bfd228f).
      - specification, section Scan; ``make handoff`` (chain tables of both
        levels)
+
+Release 2.0 was then read against the interface and design specifications,
+which gave M1 to M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - DETSTATE[b] stores and reads back bits 31:19, which the register map
+       does not list: a write of 0xFFFFFFFF to 0x045 reads 0xFFFFFFFF.
+     - minor
+     - Configuration writes of 0x040 to 0x07F clear bits 31:19, and reads
+       return them as 0.
+     - ``test=regmap``
+   * - M2
+     - At ``LANES`` = 2 with element pairs offered faster than the sample
+       rate, the gate step pushes into a full search queue, which drops the
+       entry. Soundings are lost and later ones take wrong ping numbers.
+     - serious
+     - The gate step keeps its entry until the queue has space, and the
+       beam sequencer holds a beam's last read while the beam before is
+       still offered, so the element port waits instead.
+     - ``make lanes2-queue lanes2-queue-fails``
+   * - M3
+     - Soundings of ping k+2, sent while one sector lags, are discarded and
+       counted toward no ping, so that ping never finishes and the stream
+       stops until the ping number comes round, 16 pings later.
+     - serious
+     - Ping k finishes when every sector has delivered its 64 soundings of
+       it. A ping with discarded soundings is dropped and counted once.
+     - ``test=late_strobe`` (lagging sector)
+   * - M4
+     - An asynchronous ``core_rst_n`` that falls near a ``core_clk`` edge
+       while the detector writes its word moves the beam table's enable,
+       write and address pins at that edge, and the macro can write a
+       STEP or SPARE word that must survive the reset.
+     - serious
+     - The core domain's synchronizers assert the reset at a clock edge, so
+       every register that drives a beam table's pins is cleared just after
+       an edge.
+     - ``make reset-edge reset-edge-fails``

@@ -143,7 +143,7 @@ sec<s>_*       core_clk 3.9 ns      3.9 ns       abutting down-converter
 txs_strobe     core_clk 5.2 ns                   transmit-sync strobes
 snd_*          core_clk 5.3 ns      5.3 ns       packetizer across the die
 reg_*          reg_clk  18 ns       18 ns        register port
-scan_in/out    own      4.0 ns      4.0 ns       shift mode only
+scan_in/out    own      8.0 ns      8.0 ns       shift mode; no data in ``func``
 ============== ======== =========== ============ ============================
 
 The clock arrival at the top's port registers, from the clock pin, is
@@ -163,10 +163,12 @@ Clocks and resets
 =================
 
 ``core_clk`` runs at 102.4 MHz (9.765625 ns) and ``reg_clk`` at 25 MHz
-(40 ns). The two are asynchronous. Each reset is asserted asynchronously and
-released inside the block by its own two-flop synchronizers. ``core_rst_n``
-must be held low for at least 40 ``core_clk`` cycles and ``reg_rst_n`` for
-at least 32 ``reg_clk`` cycles, with the clocks running. After
+(40 ns). The two are asynchronous. Each reset port is asynchronous and is
+taken inside the block by two-flop synchronizers. The core domain enters and
+leaves reset at ``core_clk`` edges, two or three edges after ``core_rst_n``
+falls or rises, and the register domain enters reset as ``reg_rst_n`` falls.
+``core_rst_n`` must be held low for at least 40 ``core_clk`` cycles and
+``reg_rst_n`` for at least 32 ``reg_clk`` cycles, with the clocks running. After
 ``core_rst_n`` the software sets ``CONTROL.strobe_enable`` between pings
 before strobes are counted.
 

@@ -21,7 +21,7 @@ sampled and driven on the rising edge of ``core_clk``.
 Port              Width Dir    Clock     Function
 ================= ===== ====== ========= ========================================================
 core_clk          1     in               core clock, 102.4 MHz
-core_rst_n        1     in               core reset, active low, asynchronous assertion
+core_rst_n        1     in               core reset, active low, asynchronous, taken at core_clk edges
 reg_clk           1     in               register clock, 25 MHz
 reg_rst_n         1     in               register-port reset, active low, asynchronous assertion
 sec<s>_valid      1     in     core      element pair offered, s = 0 to 3
@@ -58,8 +58,10 @@ core_rst_n        1     in     core reset, synchronized inside the partition
 sec_valid         1     in     element pair offered
 sec_ready         1     out    element pair accepted when valid and ready
 sec_data          64    in     element pair
-txs_strobe        1     in     one-cycle ping start, 4 cycles after the top's pin
-txs_ping          4     in     ping number, valid with txs_strobe
+txs_strobe        1     in     one-cycle ping start, 4 cycles after the top's pin, at least
+                               two cycles apart
+txs_ping          4     in     ping number, valid with txs_strobe; counts up by one at each
+                               strobe, modulo 16, from 0 after reset
 cfg_valid         1     in     configuration request
 cfg_ready         1     out    request accepted when valid and ready
 cfg_write         1     in     1 write, 0 read
@@ -68,7 +70,9 @@ cfg_wdata         32    in     write data
 cfg_rvalid        1     out    one-cycle completion of each accepted request
 cfg_rdata         32    out    read data with cfg_rvalid (0 for a write)
 sdg_valid         1     out    sounding offered
-sdg_ready         1     in     sounding accepted when valid and ready
+sdg_ready         1     in     sounding accepted when valid and ready; the top holds it low
+                               for at most 8 cycles at a time, and the partition needs no
+                               longer hold
 sdg_data          64    out    sounding word
 scan_en           1     in     scan shift enable
 test_mode         1     in     test mode
@@ -91,7 +95,9 @@ it sees ``reg_ack`` at 1. ``reg_rdata`` is valid while ``reg_ack`` is 1. The
 master then lowers ``reg_req``, and the top lowers ``reg_ack``. The master
 raises no new request until ``reg_ack`` is 0. ``reg_ack`` is 0 while
 ``reg_rst_n`` is asserted, and the master lowers ``reg_req`` during that reset.
-An access completes within 32 ``reg_clk`` cycles of its request.
+``reg_ack`` rises within 32 ``reg_clk`` cycles after ``reg_req`` is first
+sampled at 1, and falls within 32 cycles after ``reg_req`` is first sampled
+at 0.
 
 Sounding word
 =============
@@ -164,8 +170,10 @@ Offset Name        Type Reset       Bits
 0x00   ID          RO   0x5A700001  identification
 0x01   CONTROL     RW   0           [0] strobe_enable: strobes are counted and passed on;
                                     the ping counters are cleared only by core_rst_n
-0x02   DROPPED     RO   0           [15:0] pings dropped because their store was busy, saturating
-0x03   DISCARDED   RO   0           [15:0] soundings discarded for a stale ping number, saturating
+0x02   DROPPED     RO   0           [15:0] pings dropped because their store was busy or soundings
+                                    of them were discarded, saturating
+0x03   DISCARDED   RO   0           [15:0] soundings discarded because their ping was two or more
+                                    ahead of the oldest ping being assembled, saturating
 0x04   STATUS      RO   0           [3:0] oldest ping being assembled; [5:4] store 0 state;
                                     [7:6] store 1 state (0 empty, 1 filling, 2 full, 3 streaming)
 0x05   SENT        RO   0           [15:0] pings sent on the stream, wrapping
@@ -184,8 +192,12 @@ Address  Name          Type Reset              Bits
                                                [31:16] stored and read back, not used
 0x040+b  DETSTATE[b]   RW   none               beam table word: [7:0] t0, [12:8] len, [17:13] slot0,
                                                [18] open; written by the detector and used
-                                               only while the beam's gate-valid flop is set
-0x080+i  SPARE[i]      RW   none               beam table words 0x80 to 0xFF, not used by the datapath
+                                               only while the beam's gate-valid flop is set;
+                                               after a gate closes the word holds its t0, len
+                                               and slot0; the open bit, and the word of a beam
+                                               whose gate did not open in the ping, are free
+0x080+i  SPARE[i]      RW   none               beam table words 0x80 to 0xFF: [31:0] stored and read
+                                               back, not used by the datapath
 0x100+n  SHADE[n]      RW   0xFFFF             [15:0] shading of element n, n = 0..31
 0x120    DET_ON        RW   0x01000            [17:0] amplitude at which a gate opens
 0x121    DET_OFF       RW   0x00800            [17:0] amplitude below which an open gate closes
@@ -194,7 +206,8 @@ Address  Name          Type Reset              Bits
 0x124    STATUS        RO   0                  [3:0] ping of the last strobe; [4] a strobe was seen;
                                                [5] search queue overflow, sticky; [15:8] sidx of the
                                                last beamformed snapshot
-0x125    STALLS        RO   0                  [15:0] lane stall cycles in the last beamformed snapshot
+0x125    STALLS        RO   0                  [15:0] lane stall cycles in the last snapshot whose
+                                               beamforming has finished
                                                (every sector write while it was beamformed)
 0x126    SNAPSHOTS     RO   0                  [15:0] snapshots beamformed since reset, wrapping
 0x127    ID            RO   0x5A5C0000+LANES   identification, LANES in [3:0]
@@ -208,7 +221,8 @@ Case                                       Outcome
 ========================================== ===================================================
 configuration and datapath on the beam     The datapath's accesses go first. A configuration
 table                                      access waits for a free cycle and completes within
-                                           64 cycles. A configuration write of STEP[b] takes
+                                           64 cycles of its acceptance (``cfg_valid`` and
+                                           ``cfg_ready`` both 1). A configuration write of STEP[b] takes
                                            effect from the next beam b that the lanes start.
                                            Software writes STEP, SHADE and the detector
                                            registers between pings; a write during a ping is
@@ -226,8 +240,11 @@ sector write and lane read of the snapshot The write goes first and the lanes st
 RAM in one cycle
 beam pair write and search read of one     The write goes first and the read issues on the
 series bank in one cycle                   next free cycle.
-two pings in the top at once               Pings k and k+1 fill their own stores; ping k+2's
-                                           soundings are discarded and counted.
+two pings in the top at once               Pings k and k+1 fill their own stores. Soundings of
+                                           ping k+2 or later (one sector lagging) are
+                                           discarded and counted, and that ping is dropped and
+                                           counted once. A sector may lag the others by at
+                                           most 15 pings.
 store busy at a ping's first sounding      The whole ping is dropped and counted once.
 core_rst_n alone during a register access  The front end keeps the request; the core performs
                                            the access after release (possibly again) and

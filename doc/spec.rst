@@ -76,13 +76,26 @@ opens during reset.
 Resets
 ------
 
-Each clock domain has one active-low reset, asserted asynchronously and
-released synchronously by a two-flop synchronizer inside the wrapper
-``sap_reset_sync``. ``core_rst_n`` resets the core domain of the top and,
-through its own synchronizer inside each partition, every partition.
-``reg_rst_n`` resets the register-port front end only. In ``test_mode`` each
-synchronizer output is taken from the reset port, so that scan controls every
-reset. No port accepts a transfer while the logic behind it is in reset.
+Each clock domain has one active-low reset, taken from its asynchronous port
+by a two-flop synchronizer inside the wrapper ``sap_reset_sync``.
+``core_rst_n`` resets the core domain of the top and, through its own
+synchronizer inside each partition, every partition. The core synchronizers'
+flops have no asynchronous clear and sample the port, so the core domain
+enters reset at the second ``core_clk`` edge after ``core_rst_n`` falls and
+leaves it at the second edge after it rises. ``reg_rst_n`` resets the
+register-port front end only, asserted asynchronously and released by its
+synchronizer. In ``test_mode`` each synchronizer output is taken from the
+reset port, so that scan controls every reset. No port accepts a transfer
+while the logic behind it is in reset.
+
+The core reset is taken at an edge because the beam tables keep their words
+through it. Every register that drives a beam table's enable, write, address
+or data pins is then cleared just after a ``core_clk`` edge, and those pins
+settle within the cycle, as timed paths, instead of moving at whatever time
+``core_rst_n`` falls. The crossing of ``core_rst_n`` itself ends in the first
+flop of each synchronizer, and the second flop gives it a cycle to resolve.
+The top and a partition can enter reset one cycle apart, and every signal
+between them still changes only after an edge.
 
 ========== ================================ =========================================
 Reset      Minimum length                   Reason
@@ -265,12 +278,13 @@ Snapshots pass the detector in order, each with its ping tag, so old
 snapshots still in the buffer or the lanes when a strobe arrives are finished
 under the old ping. Before the lanes start the first snapshot of a new ping,
 the detector closes the old ping in a sweep over the 64 beams: each beam not
-yet CLOSED is queued, truncated if OPEN and as no detection if IDLE. A ping
-that ends before any of its snapshots is complete (two strobes close together)
-is closed by a sweep of its own, in which all 64 beams are queued as no
-detection. Up to 255 such pings in a row are closed, each by its own sweep. Such a sweep runs when the sector's next snapshot starts
-beamforming, so a sector that receives no data holds up the top's assembly of
-that ping until data arrives. The lanes wait for the sweeps, which cost at most about 200 cycles
+yet CLOSED is queued, in ascending beam order, truncated if OPEN and as no
+detection if IDLE. A ping that ends before any of its snapshots is complete
+(two strobes close together) is closed by a sweep of its own, in which all 64
+beams are queued as no detection. Up to 255 such pings in a row are closed,
+each by its own sweep, and a longer run is not allowed. Such a sweep runs
+when the sector's next snapshot starts beamforming, so a sector that receives
+no data holds up the top's assembly of that ping until data arrives. The lanes wait for the sweeps, which cost at most about 200 cycles
 once per ping, and a sweep waits when the queue is full.
 
 Each beam has a gate-valid flop and a done flop. The gate-valid flop says that
@@ -288,12 +302,20 @@ pushed entry's ping differs from the one before, and two registers hold the
 ping of each run, so the head reads its ping from the register of its run.
 Both registers change only on a push that the queue accepts. The pings are
 right only while no entry is lost, since two lost entries of one ping would
-let a third ping's run take the register of an entry still queued; the queue
-cannot overflow (below), and its sticky status bit would record it. The
-search queue holds 64 entries. In normal processing at most one entry is queued per beam slot and the
-search drains an entry in at most 40 cycles, and the sweeps wait for space, so
-the queue cannot overflow. A sticky status bit records an overflow, should one
-occur.
+let a third ping's run take the register of an entry still queued.
+
+The search queue holds 64 entries, and nothing is pushed into a full queue.
+The sweeps wait for space. A gate step that queues an entry while the queue
+is full writes its word and then keeps the entry until there is space, and
+the detector takes no beam pair meanwhile. The beam sequencer holds a beam's
+last read while the pair of the beam before is still offered to the detector,
+because that read's result would replace the one that the lanes hold. The
+lanes, the snapshot buffer and then the element port (``sec_ready``) therefore
+wait in turn, and the queue cannot overflow at either LANES setting. The queue
+fills only when elements arrive faster than the sample rate or pings are
+shorter than a snapshot, since at one snapshot per 2,560 cycles at most 64
+entries are queued in a snapshot's time and the search drains one in at most
+40 cycles. A sticky status bit records an overflow, should one occur.
 
 Series store
 ------------
@@ -430,7 +452,9 @@ Configuration
 
 The configuration port takes one request at a time. Beam table accesses wait
 for a cycle that the datapath leaves free, and every request completes within
-64 cycles. The address map is given in the Cromerel-SAP Interface
+64 cycles of its acceptance (``cfg_valid`` and ``cfg_ready`` both 1). A
+detector word holds 19 bits, so writes of DETSTATE clear bits 31:19 and reads
+return them as 0. The address map is given in the Cromerel-SAP Interface
 Specification.
 
 Memories
@@ -537,11 +561,16 @@ soundings of pings k and k+1. The store for a ping is chosen when its first
 sounding arrives. It is store ``ping mod 2`` unless that store is still
 streaming or holds a complete ping not yet sent, in which case every sounding
 of the ping is discarded and the ping is counted once in ``DROPPED``. The
-partitions are therefore never stalled by the stream. A sounding whose ping
-number is neither k nor k+1 is discarded and counted in ``DISCARDED``. Ping k
-is finished when 256 of its soundings have arrived, whether stored or
-discarded, and k then advances. A sounding of a ping already finished is
-discarded and counted in ``DISCARDED``.
+partitions are therefore never stalled by the stream.
+
+A sounding of a later ping, k+2 or beyond, comes when one sector lags the
+others. It is discarded and counted in ``DISCARDED``, and its ping is dropped
+and counted once in ``DROPPED``, so that ping is never stored or streamed. The
+top counts the soundings of each sector, which come 64 a ping in ping order.
+Ping k is finished when every sector has delivered its 64 soundings of it,
+whether they were stored or discarded, and k then advances. One sector may lag
+the others by at most 15 pings: no sounding of ping k+16 may arrive while ping
+k is unfinished, since its 4-bit number would name ping k.
 
 Handover
 --------
@@ -580,8 +609,9 @@ The formatter sends the 256 soundings of a complete ping in address order
 (sector 0 beam 0 first) on ``snd_tdata``, with ``snd_tlast`` on the last, and
 sets the sector and handover fields. Complete pings are sent in ping order,
 so a ping completed before the older one waits in its store. The formatter
-sends at most two words in three cycles, which streams a ping in 384 cycles,
-and a store becomes empty one cycle after its last word is taken.
+sends at most two words in any three consecutive cycles, and with
+``snd_tready`` at 1 it sends a ping's 256 words within 384 cycles of its first.
+A store becomes empty one cycle after its last word is taken.
 
 Register port
 -------------
@@ -865,10 +895,12 @@ test=backpressure               snd_tready low for 1.5 pings, 16 empty pings in 
 test=reg_reset                  reg_rst_n alone in each cycle of a write and a read,
                                 handover beside a failed or empty left beam
 test=core_reset                 core_rst_n alone in mid-ping and mid-access
-test=regmap                     register map, stale detector words, STALLS
+test=regmap                     register map, stale detector words, DETSTATE's unlisted
+                                bits beside whole STEP and SPARE words, STALLS
 test=full_gates                 64 gates of 24 samples closing in one snapshot
 test=late_strobe                strobe during the previous ping's last snapshot, sweeps
-                                against configuration accesses
+                                against configuration accesses, one sector without data
+                                for three pings (the lagging ping dropped, the rest sent)
 test=reset_random (two seeds)   both resets at their minimum lengths from random starts
 =============================== ==========================================================
 
@@ -887,8 +919,15 @@ every bench run, a check of the series banks' clock branches and of the hold
 into every SRAM input, flat timing across the hierarchy, a check of each
 level's floorplan against its targets, and a strict antenna check of the
 merged top's GDS, in which a diode protects a gate only on the layers up to
-the one that joins it (``make antenna-strict``). Each is seen to fail on a
-bad input kept for it.
+the one that joins it (``make antenna-strict``). Two more hold what the
+bench's build does not reach. ``make lanes2-queue`` builds a partition with
+``LANES`` = 2 and offers six pings of element pairs back to back, and requires
+64 soundings a ping in beam order, no queue overflow and no snapshot over
+2,560 cycles. ``make reset-edge`` traces every enable, write, address and
+data pin of the four beam tables back through the synthesized top and requires
+that each register on the way, and each clock gate's enable, changes only at
+a clock edge when ``core_rst_n`` falls. Each check is seen to fail on a bad
+input kept for it.
 
 The sign-off's draws on release 2.0's RTL leave five mutants that neither
 a port nor a memory pin shows in any cycle of the locked bench, read in the
