@@ -55,15 +55,15 @@ both modes.
 ========== ======== ======= =================================================================
 Level      Clock    Corner  Reference pin
 ========== ======== ======= =================================================================
-sap_sector core_clk slow    ``u_series_store.bank0_q[54]$_DFF_P_/CLK``
-sap_sector core_clk typical ``u_series_store.bank1_q[29]$_DFF_P_/CLK``
-sap_sector core_clk fast    ``u_search_queue.g_stage[31].held[19]$_DFF_P_/CLK``
-sap_top    core_clk slow    ``u_sounding_collect.sounding_data[23]$_DFF_P_/CLK``
-sap_top    core_clk typical ``u_handover.g_store[1].g_pair[2].right_quality[15]$_DFF_P_/CLK``
-sap_top    core_clk fast    ``u_handover.g_store[0].g_pair[0].right_quality[13]$_DFF_P_/CLK``
-sap_top    reg_clk  slow    ``u_reg_frontend.state[0]$_DFFE_PP0P_/CLK``
-sap_top    reg_clk  typical ``u_reg_frontend.reg_rdata[27]$_DFFE_PP0P_/CLK``
-sap_top    reg_clk  fast    ``u_reg_frontend.access_addr[7]$_DFFE_PP_/CLK``
+sap_sector core_clk slow    ``u_search.u_sums.step_valid$_DFF_PP0_/CLK``
+sap_sector core_clk typical ``g_beam[0].u_lane_b.k3[25]$_DFF_P_/CLK``
+sap_sector core_clk fast    ``u_search_queue.g_stage[56].held[21]$_DFF_P_/CLK``
+sap_top    core_clk slow    ``u_sounding_store.sector_ping[2]$_DFFE_PP0P_/CLK``
+sap_top    core_clk typical ``u_handover.g_store[1].g_pair[2].right_quality[3]$_DFF_P_/CLK``
+sap_top    core_clk fast    ``u_sounding_store.write_data[24]$_DFF_P_/CLK``
+sap_top    reg_clk  slow    ``u_reg_frontend.access_addr[7]$_DFFE_PP_/CLK``
+sap_top    reg_clk  typical ``u_reg_frontend.request$_DFFE_PP0P_/CLK``
+sap_top    reg_clk  fast    ``u_reg_frontend.request$_DFFE_PP0P_/CLK``
 ========== ======== ======= =================================================================
 
 ``make handoff-sdc-check`` reads each delivered file in a timing session of
@@ -74,15 +74,15 @@ the port paths, with the block's own constraint file read as the sign-off
 reads it, on the same netlist and parasitics, and fails on a difference
 over 1 ps, on a name that matches nothing or on a file that reads a script.
 Both modes of both levels agree to the picosecond at every corner, and the
-worst slacks equal the sign-off's (partition setup +0.900 ns and hold
-+0.040 ns, top +1.452 ns and +0.097 ns, in run 24).
+worst slacks equal the sign-off's (partition setup +1.210 ns and hold
++0.042 ns, top +1.186 ns and +0.086 ns, in run 26).
 
 Outline and layers
 ==================
 
 The block is a rectangle of 5,261.76 x 2,630.88 um (13,843,059 um2), drawn
 in R0. Its height is half its width. The four partitions stand in a row
-along the south edge, sector 0 at the west, each 1,250.40 x 1,655.64 um, with
+along the south edge, sector 0 at the west, each 1,250.88 x 1,655.64 um, with
 channels of 29.76 um between them. The block routes signals and supplies on
 Metal1 to TopMetal1, and TopMetal2 is left to the chip everywhere over the
 block.
@@ -147,8 +147,8 @@ scan_in/out    own      8.0 ns      8.0 ns       shift mode; no data in ``func``
 ============== ======== =========== ============ ============================
 
 The clock arrival at the top's port registers, from the clock pin, is
-2.58 to 2.64 ns for ``core_clk`` and 0.71 to 0.72 ns for ``reg_clk`` at the
-slow corner, and 1.14 to 1.18 ns and 0.31 ns at the fast corner
+2.64 to 2.70 ns for ``core_clk`` and 0.75 to 0.76 ns for ``reg_clk`` at the
+slow corner, and 1.17 to 1.20 ns and 0.33 ns at the fast corner
 (``make figures``). The chip's clock tree must deliver both clocks to the
 block's clock pins balanced to the chip's registers that talk to these
 ports, with these insertion delays taken into account.
@@ -207,6 +207,33 @@ What the chip must do
   tie ``scan_en`` and ``test_mode`` low in functional operation.
 - Run the chip's DRC and LVS with the kit's SRAM macros taken as black boxes,
   as the block's own sign-off does.
+
+Changes in release 2.0.1
+========================
+
+Release 2.0.1 mends four defects of release 2.0. Ports, pins and their
+order, the register map, the sounding word, the stream timing and the
+throughput are unchanged. For the chip and its software:
+
+- The core domain now enters reset at a ``core_clk`` edge, two or three
+  edges after ``core_rst_n`` falls, so ``core_clk`` must run while
+  ``core_rst_n`` is asserted, as the reset's minimum length already asks.
+  STEP and SPARE words now keep their contents through every core reset.
+- DETSTATE words read 0 in bits 31:19.
+- When one sector lags the others by two pings or more (for example, it
+  receives no element data for a while), the ping whose soundings were
+  discarded is dropped and counted in ``DROPPED``, and the stream goes on
+  with the next ping. Release 2.0 stopped streaming until the ping number
+  came round.
+- A partition built with ``LANES`` = 2 holds ``sec_ready`` low instead of
+  losing queue entries when element pairs come faster than the sample rate.
+- The partition is 0.48 um wider (1,250.88 x 1,655.64 um), the channels
+  keep 29.76 um and the row of partitions shifts 0.96 um west. The block's
+  outline and keep-out are those of release 2.0, and its pins keep their
+  names, edges and order, but the sector pins on the south edge follow the
+  partitions and can sit at new positions. Every view is new, and
+  ``make handoff-compare`` lists each file that differs from release 2.0
+  with its reason (doc/handoff/changes-2.0.1.txt).
 
 Changes in release 2.0
 ======================

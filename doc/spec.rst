@@ -653,13 +653,13 @@ Physical plan
 Partition floorplan
 -------------------
 
-The partition is a rectangle of 1,250.40 x 1,655.64 um (2,070,212 um2) at
+The partition is a rectangle of 1,250.88 x 1,655.64 um (2,071,007 um2) at
 53% starting utilization (cells and macros over the core). The first
 floorplan assumed 1,170 x 1,550 um. The outline is derived at every build
-from the synthesized netlist, whose 470,298 um2 of cells and 627,870 um2 of
-macros give 2,072,015 um2 of core at 53%, with the first floorplan's aspect
+from the synthesized netlist, whose 470,908 um2 of cells and 627,870 um2 of
+macros give 2,073,166 um2 of core at 53%, with the first floorplan's aspect
 ratio kept and the sides snapped to the site and row grid. The snapping
-leaves the starting utilization at 53.05% (section Size). The outline
+leaves the starting utilization at 53.06% (section Size). The outline
 must lie between 2,055,000 and 2,085,000 um2, which catches a change of the
 netlist's area, and may not grow past release 1.1's 2,201,172 um2. The four macros stand flush with the east edge, leaving
 a logic column about 466 um wide along the west edge. The snapshot RAM is at
@@ -684,11 +684,11 @@ The top is a rectangle twice as wide as it is high, 5,261.76 x 2,630.88 um
 (13,843,059 um2, between the limits of 13,740,000 and 13,940,000 um2, and
 under release 1.1's 14,814,213 um2). Its width is at least four partitions
 with three channels of 29.76 um and margins
-(20 + 4 x 1,250.40 + 3 x 29.76 + 20 = 5,130.88 um). Its height puts the
+(20 + 4 x 1,250.88 + 3 x 29.76 + 20 = 5,132.80 um). Its height puts the
 partitions, a south margin of 37.80 um and a corridor of 60 um into the two
 thirds below the keep-out ((37.80 + 1,655.64 + 60) / (2/3) = 2,630.16 um).
 Both are snapped up to whole rows and sites at 2:1, and the row of partitions
-is centred, with margins of 85.44 um. The four partitions stand
+is centred, with margins of 84.48 um. The four partitions stand
 in a row along the south edge, sector 0 at the west, with channels of at most
 50 um between them. Each top sector pin lies directly south of its partition's
 sector pins. A routing corridor runs along the partitions' north edges, and
@@ -760,36 +760,36 @@ Size
 
 The plan estimated 19,000 cells for each partition and 10,000 for the top's
 own logic, about 86,000 placed cells in all, with ceilings of twice these.
-Release 2.0's partition synthesizes to 28,085 cells and 470,298 um2 of
+The partition synthesizes to 28,167 cells and 470,908 um2 of
 standard cells with ``LANES`` = 1, the smallest setting, against 33,433 cells
-and 537,463 um2 in release 1.1, and the top's own logic to 3,893 cells. The
+and 537,463 um2 in release 1.1, and the top's own logic to 4,187 cells. The
 estimates are corrected to these figures. They are what the RTL needs, with
 no cell added or removed to meet a number.
 
 The cells of each unit are counted by a synthesis that keeps the hierarchy
-and optimizes across it (``make size-units``). Its totals lie within 0.6% of
-the flat netlist's (28,085 and 3,893 cells), and the partition's breakdown is
-given below with its area and against the plan's estimate.
+and optimizes across it (``make size-units``). Its totals exceed the flat
+netlist's (28,167 and 4,187 cells) by 0.6% and 2.4%, and the partition's
+breakdown is given below with its area and against the plan's estimate.
 
 ========================= ========= ======= ========= ========== ==========
 Unit                      Instances Cells   Registers Area (um2) Estimate
 ========================= ========= ======= ========= ========== ==========
-sap_zpc_search            1         9,134   984       127,697    5,500
-\ sap_zpc_cross           1         4,129   135       44,910
-\ sap_zpc_fit             1         1,959   381       33,780
-\ sap_zpc_cordic          1         1,940   227       28,638
-\ sap_zpc_sums            1         943     169       15,987
-sap_mac_lane              2         8,493   512       101,795    5,000
-sap_weight_gen            1         4,294   695       68,771     3,000
-sap_search_queue          1         2,067   1,802     92,304     2,000 for these four
-sap_detector              1         1,393   253       22,849     2,000
-sap_series_store          1         649     232       15,243     1,200
-sap_snapshot_buffer       1         601     331       18,481     800
-sap_beam_sequencer        1         461     135       9,696
-sap_sector_config         1         418     131       9,045
-sap_beam_table            1         107     0         909
-glue and reset            1         634     2         4,699
-total                               28,251  5,077     471,490    19,500
+sap_zpc_search            1         9,128   984       127,661    5,500
+\ sap_zpc_cross           1         4,143   135       45,023
+\ sap_zpc_fit             1         1,950   381       33,741
+\ sap_zpc_cordic          1         1,924   227       28,513
+\ sap_zpc_sums            1         950     169       15,999
+sap_mac_lane              2         8,512   512       101,944    5,000
+sap_weight_gen            1         4,306   695       68,731     3,000
+sap_search_queue          1         2,068   1,802     92,311     2,000 for these four
+sap_detector              1         1,411   254       23,086     2,000
+sap_series_store          1         657     232       15,317     1,200
+sap_snapshot_buffer       1         596     331       18,534     800
+sap_beam_sequencer        1         460     135       9,662
+sap_sector_config         1         420     131       9,074
+sap_beam_table            1         112     0         965
+glue and reset            1         657     2         4,772
+total                               28,327  5,078     472,058    19,500
 ========================= ========= ======= ========= ========== ==========
 
 The excess lies in the multipliers, which the estimate counted as narrow.
@@ -807,21 +807,21 @@ move in single 64-bit words. Its units are listed below.
 ========================= ========= ======= ========= ==========
 Unit                      Instances Cells   Registers Area (um2)
 ========================= ========= ======= ========= ==========
-sap_sounding_collect      1         1,235   337       24,228
-sap_top_config            1         791     433       24,727
-sap_stream_formatter      1         599     149       11,474
-sap_handover              1         559     210       13,417
-sap_sounding_store        1         340     108       7,274
-sap_reg_frontend          1         281     82        5,701
-sap_strobe_pipe           1         120     84        4,511
+sap_sounding_collect      1         1,223   337       24,175
+sap_top_config            1         780     433       24,687
+sap_stream_formatter      1         601     149       11,494
+sap_handover              1         556     210       13,388
+sap_sounding_store        1         658     164       12,449
+sap_reg_frontend          1         280     82        5,757
+sap_strobe_pipe           1         120     84        4,503
 sap_reg_crossing          1         4       4         196
-glue and resets           1         64      4         659
-total                               3,993   1,411     92,186
+glue and resets           1         64      4         670
+total                               4,286   1,467     97,319
 ========================= ========= ======= ========= ==========
 
-After placement, clock-tree synthesis and repair, each partition holds 32,869
-placed logic cells and the top 7,740 (fill, tap and antenna cells left out,
-``make figures``, run 24), 139,216 in all, 1.62 times the plan's 86,000. Release 1.1
+After placement, clock-tree synthesis and repair, each partition holds 32,895
+placed logic cells and the top 8,149 (fill, tap and antenna cells left out,
+``make figures``, run 26), 139,729 in all, 1.62 times the plan's 86,000. Release 1.1
 placed 38,845 and 7,906, 163,286 in all.
 
 ``make figures`` reports utilization under two names. The starting
@@ -836,8 +836,8 @@ and after placement (3_3_place). Both are given below for each level.
 ============ ========== ===================== =====================
 Level        Starting   Free core, floorplan  Free core, placement
 ============ ========== ===================== =====================
-sap_sector   53.05%     36.09%                37.46%
-sap_top      61.85%     2.60%                 2.93%
+sap_sector   53.06%     36.12%                37.46%
+sap_top      61.91%     2.73%                 3.05%
 ============ ========== ===================== =====================
 
 The partition's starting utilization equals the figure that the outline
@@ -865,6 +865,11 @@ The RTL changed once after it (commit a7464fc), because the sign-off's RTL
 reader took the search's two in-flight slots, written on two gated clocks,
 for a memory that it could not map. Each slot is now a register of its own,
 with the same cycles, and the synthesized cells and area are unchanged.
+
+Release 2.0.1 changes the RTL for four defects of release 2.0 (design review
+M1 to M4, commit 0c428f5). The partition then synthesizes to 28,167 cells
+and 470,908 um2 of standard cells, which widen its outline to 1,250.88 x
+1,655.64 um, and the top outline stays 5,261.76 x 2,630.88 um.
 
 Release 1.0's RTL was frozen at commit 7001770 and changed once after it,
 for a failing test (the empty-ping count); its outlines were 1,288.32 x
@@ -929,31 +934,27 @@ that each register on the way, and each clock gate's enable, changes only at
 a clock edge when ``core_rst_n`` falls. Each check is seen to fail on a bad
 input kept for it.
 
-The sign-off's draws on release 2.0's RTL leave five mutants that neither
-a port nor a memory pin shows in any cycle of the locked bench, read in the
-RTL as follows (the sign-off's mutant check at the release bars reported
-the last as equivalent, in run 25):
+The sign-off's draws on release 2.0.1's RTL (run 26) leave three mutants
+of the partition that neither a port nor a memory pin shows in any cycle of
+the bench, read in the RTL as follows:
 
-- bit 37 of a lane's imaginary accumulator inverted (partition): its error
-  cancels over the 32 accumulations of a beam, so no port sees it;
-- the clock of shading row 1's gate inverted (partition): the row takes a
-  write half a cycle from the designed edge, which shows only when that
-  row is written while beams are formed, at the cycle where shading takes
-  effect, and no run of the locked bench writes a row then;
-- ``cfg_rvalid`` without reset (partition, control logic), which clears at
-  the first clock edge of any reset while the top's return stage is still
-  held in it, and which drives no memory;
-- the beam table's snoop of configuration writes held off (top, control
-  logic): a write of a beam's steering word no longer reaches the weight
-  generator's prefetched copy, which shows only for a write of the next
-  beam's word, with a new value, between its prefetch and its start, and
-  no run of the locked bench does that;
-- the step-ready flag raised in the cycle that the step word is fetched
-  (top, control logic): it shows only where the sequencer waits at a beam's
-  first element for a fetch that the detector's requests have held off for
-  a whole beam, which the bench does not reach.
+- bit 37 of a lane's imaginary accumulator inverted: its error cancels over
+  the 32 accumulations of a beam, so no port sees it;
+- the clock of shading row 1's gate inverted: the row takes a write half a
+  cycle from the designed edge, which shows only when that row is written
+  while beams are formed, at the cycle where shading takes effect, and no
+  run of the bench writes a row then;
+- ``cfg_rvalid`` without reset (control logic), which clears at the first
+  clock edge of any reset while the top's return stage is still held in it,
+  and which drives no memory.
 
-Each of the first four needs a test of the locked bench to be caught.
+Release 2.0's draws of the top also left two of its control logic: the beam
+table's snoop of configuration writes held off, which shows only for a write
+of the next beam's steering word, with a new value, between its prefetch and
+its start, and the step-ready flag raised in the cycle that the step word is
+fetched, which the sign-off's mutant check reported as equivalent (run 25).
+No run of the bench makes the first of these cases. Each of the four that
+are not equivalent needs a new test in the bench to be caught.
 
 Three more change no port, so the sign-off's bench passes them, but each
 changes a memory's enables in every ping. The memory enable check (section

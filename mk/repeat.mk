@@ -8,9 +8,9 @@ COMPARE_MANIFEST := python3 scripts/compare_manifests.py
 
 # The last release's manifest, the files that must have its bytes, and the
 # reason for each file that may differ from it
-HANDOFF_BASELINE  := $(HANDOFF_RECORD)/manifest-1.1.txt
+HANDOFF_BASELINE  := $(HANDOFF_RECORD)/manifest-2.0.txt
 HANDOFF_UNCHANGED :=
-HANDOFF_CHANGES   := $(HANDOFF_RECORD)/changes-2.0.txt
+HANDOFF_CHANGES   := $(HANDOFF_RECORD)/changes-2.0.1.txt
 
 .PHONY: handoff-repeat handoff-compare handoff-compare-fails
 

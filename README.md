@@ -13,63 +13,102 @@ store of each partition is rebanked from the withdrawn 2048x64 SRAM onto two
 ![sap_top layout](doc/figures/sap_top.png)
 
 The picture is the routed top with its four partitions, made by
-`make pictures` from the final DEF of run 24 (release 2.0, the same bytes in run 25). The
+`make pictures` from the final DEF of run 26 (release 2.0.1). The
 keep-out for the process monitor is the empty northeast corner. Both levels
 at 2,000 pixels, with the macros, partitions, channels, corridor and
 keep-out labelled, are in
 [doc/figures/sap_top_large.png](doc/figures/sap_top_large.png) and
 [doc/figures/sap_sector_large.png](doc/figures/sap_sector_large.png).
 
+The sign-off is the installed `signoff` command, which the project needs
+besides the tools in [tools/](tools/README.rst); only its SIGNOFF PASS counts
+as signed off. `make ci` (scripts/ci.sh) is the test command that CI runs.
+
 ## Status
 
-Release 2.0 is **signed off**. A fresh clone of its release commit
-`699f2a5` (VERSION 2.0) with an empty build folder ran `make signoff
-RELEASE=1 THREADS=8` (run 25 in runs/): `sap_sector` and `sap_top` each
-ended SIGNOFF PASS at the release bars, with the record check and nothing
-pending, and every own check passed, in 206 minutes. The clone stood where
-the sign-off finds no locked files, so its lock check had nothing to
-compare (N/A at both levels); `signoff lock` on the same commit in the
-project's checkout passed. The table below gives release 2.0's figures;
-the layout of both levels has the bytes of run 24's build, whose figures
-the record holds.
+Release 2.0.1 mends four defects of release 2.0 (section Release 2.0.1) and
+is **signed off**. A fresh clone of commit `bef9dfe`, whose RTL, bench,
+constraints, flow and configurations are those of release 2.0.1, with an
+empty build folder ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (run
+26 in runs/): `sap_sector` and `sap_top` each ended SIGNOFF PASS with every
+check passing and nothing pending, the top's DRC with the kit's extra rules,
+and every own check passed. The run wrote the sign-off record
+(runs/signoff.csv, commit `4999ab7`), so its record check had nothing to
+compare and printed N/A at both levels. The table gives run 26's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, partition | 102.4 MHz (9.765625 ns) | setup +0.900 ns, hold +0.040 ns | run 25 |
-| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.452 ns, hold +0.097 ns (partitions by their views) | run 25 |
-| flat timing across the hierarchy | not negative | setup +1.044 ns (slow), hold +0.042 ns (fast) | run 25, make flat-timing |
-| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 25 |
-| partition routed standard-cell area | at most 569,400 um2 (15% below release 1.1's 669,915) | 565,128 um2, 15.6% below | run 25, sign-off `cell_area_um2` |
-| partition cells | 28,085 estimate, 38,000 ceiling | 28,085 synthesized, 470,298 um2 | run 25, make size-units |
-| top's own cells | 3,893 estimate, 20,000 ceiling | 3,893 synthesized | run 25 |
-| placed cells, all levels | about 86,000 planned | 139,216 logic cells (4 x 32,869 + 7,740) | run 25, make figures |
-| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 53.05%, top 61.85% (partitions and sounding stores as macros, keep-out left in the core) | run 25, make figures |
-| free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 36.09% at the floorplan and 37.46% after placement, top 2.60% and 2.93% | run 25, make figures |
-| partition outline | 2,055,000 to 2,085,000 um2 (the project's goal), at most 2,201,200 um2 (locked) | 1,250.40 x 1,655.64 um, 2,070,212 um2 | run 25 |
-| top outline, 2:1 | 13,740,000 to 13,940,000 um2 (the project's goal), at most 14,814,300 um2 (locked) | 5,261.76 x 2,630.88 um, 13,843,059 um2 | run 25 |
-| channels between partitions | at most 50 um | 29.76 um | run 25, final DEF |
-| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 25 |
-| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs; stages +4.920, +1.343, +2.311, +1.315 ns | run 25 |
-| core_clk at port registers (slow) | reported | partition 1.407 to 1.591 ns (skew 0.184), top 2.580 to 2.644 ns (0.064) | run 25, make figures |
-| reg_clk at port registers (slow) | reported | 0.709 to 0.716 ns (skew 0.007) | run 25, make figures |
-| scan chains | at most 600 flops, one clock | 384 to 469 (partition), 86 to 190 (top's own) | run 25, make scan-shift |
-| static IR drop, VDD | 1.0% a level, 2% summed | 0.048% + 0.079% = 0.127% | run 25 |
-| static IR drop, VSS | 1.0% a level, 2% summed | 0.059% + 0.055% = 0.114% | run 25 |
-| power at the workload | not specified | partition 24.2 mW, whole design 103.26 mW | run 25 |
-| routing, DRC, LVS | clean | clean at both levels; the top with the kit's extra rules, the partition with them in run 24 (left out at the release bars, over 10,000 cells) | runs 24 and 25 |
-| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 25 |
+| core clock, partition | 102.4 MHz (9.765625 ns) | setup +1.210 ns, hold +0.042 ns | run 26 |
+| core clock, top | 102.4 MHz (9.765625 ns) | setup +1.186 ns, hold +0.086 ns (partitions by their views) | run 26 |
+| flat timing across the hierarchy | not negative | setup +1.285 ns (slow), hold +0.041 ns (fast) | run 26, make flat-timing |
+| snapshot throughput | at most 2,560 cycles | 2,087 cycles | bench workload, run 26 |
+| snapshot time at `LANES` = 2, elements back to back | at most 2,560 cycles | 1,920 cycles, 64 soundings a ping, no overflow | run 26, make lanes2-queue |
+| partition routed standard-cell area | at most 569,400 um2 (15% below release 1.1's 669,915) | 563,714 um2, 15.9% below | run 26, sign-off `cell_area_um2` |
+| partition cells | 28,167 estimate, 38,000 ceiling | 28,167 synthesized, 470,908 um2 | run 26, make size-units |
+| top's own cells | 4,187 estimate, 20,000 ceiling | 4,187 synthesized | run 26 |
+| placed cells, all levels | about 86,000 planned | 139,729 logic cells (4 x 32,895 + 8,149) | run 26, make figures |
+| starting utilization (cells and macros over the core, at the floorplan) | 53% for the partition | partition 53.06%, top 61.91% (partitions and sounding stores as macros, keep-out left in the core) | run 26, make figures |
+| free-core utilization (standard cells over the core less macros and blockages) | not specified | partition 36.12% at the floorplan and 37.46% after placement, top 2.73% and 3.05% | run 26, make figures |
+| partition outline | 2,055,000 to 2,085,000 um2 (the project's goal), at most 2,201,200 um2 (locked) | 1,250.88 x 1,655.64 um, 2,071,007 um2 | run 26 |
+| top outline, 2:1 | 13,740,000 to 13,940,000 um2 (the project's goal), at most 14,814,300 um2 (locked) | 5,261.76 x 2,630.88 um, 13,843,059 um2 | run 26 |
+| channels between partitions | at most 50 um | 29.76 um | run 26, final DEF |
+| SRAMs | 18, no 2048x64 | 18, no 2048x64 in any netlist, DEF or GDS | run 26 |
+| series read to cross product | exactly 4 cycles | every read at cycle 4 in all 12 bench runs | run 26, make series-latency |
+| beam table pins when `core_rst_n` falls | change only at a clock edge | 0 of 172 pin bits reach a register cleared at once | run 26, make reset-edge |
+| core_clk at port registers (slow) | reported | partition 1.363 to 1.473 ns (skew 0.110), top 2.635 to 2.702 ns (0.067) | run 26, make figures |
+| reg_clk at port registers (slow) | reported | 0.751 to 0.755 ns (skew 0.005) | run 26, make figures |
+| scan chains | at most 600 flops, one clock | 384 to 455 (partition), 86 to 455 over the top's 56 chains | run 26, make scan-shift |
+| static IR drop, VDD | 1.0% a level, 2% summed | 0.037% + 0.087% = 0.124% | run 26 |
+| static IR drop, VSS | 1.0% a level, 2% summed | 0.035% + 0.048% = 0.083% | run 26 |
+| power at the workload | not specified | partition 23.3 mW, whole design 100.11 mW | run 26 |
+| routing, DRC, LVS | clean | clean at both levels, each with the kit's extra rules | run 26 |
+| antennas across the partitions' edges | no marker | 0 markers (make antenna-strict) | run 26 |
 
 Release 1.1 (commit `9d7a71d`, run 19) stays signed off as it was; its
-figures are in section Release 1.1 below.
+figures are in section Release 1.1 below. Release 2.0 (commit `699f2a5`, run
+25) was signed off and holds the four defects below.
 
 ## Open
 
 | Item | State |
 |---|---|
-| placed cells | 139,216 logic cells over both levels in release 2.0, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,085 cells at the smallest `LANES` (specification, section Size) |
-| mutant survivors | four need a change of the locked bench (specification, section Verification): of the partition's draw (28 of 30, 19 of 20) a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset; of the top's control draw (18 of 20) the beam table's snoop of configuration writes held off. The step-ready flag raised a cycle early, a survivor of an earlier draw, was reported equivalent at the release bars (run 25) |
-| queue stage hold (design review L1) | partly closed: hold is repaired again on the extracted routes at 0.05 ns, but after the touched nets are routed again 19 stage inputs hold by less than 0.05 ns on the router's extraction (worst +0.045 ns); sign-off hold passes at +0.040 ns, flat timing at +0.042 ns (run 24) |
+| sign-off record compared | run 26 wrote runs/signoff.csv; no later run of the same layout compared its figures with it, so the record check has not passed on release 2.0.1 |
+| placed cells | 139,729 logic cells over both levels, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,167 cells at the smallest `LANES` (specification, section Size) |
+| mutant survivors | three need new bench tests (specification, section Verification), all of the partition's draw (28 of 30, 19 of 20): a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset. The top's draw (run 26) left three survivors that change only memory enables, which `make memory-enables` fails |
+| queue stage hold (design review L1) | partly closed: hold is repaired again on the extracted routes at 0.05 ns, but the sign-off's worst hold in the partition is +0.042 ns (run 26), below the segments' 0.05 ns margin; flat timing +0.041 ns |
 | density rules | not run at either level: no metal fill is drawn, which is left to the chip (integration notes) |
+
+## Release 2.0.1
+
+Release 2.0.1 mends four defects of release 2.0 that broke rules of the
+interface and design specifications (design review M1 to M4), each with a
+test that fails on release 2.0's RTL:
+
+- DETSTATE words read back bits 31:19, which the register map does not
+  list. Configuration writes of 0x040 to 0x07F now clear them and reads
+  return them as 0 (bench run `regmap`).
+- At `LANES` = 2, element pairs faster than the sample rate overflowed the
+  search queue, and soundings were lost or took wrong ping numbers. The gate
+  step now waits for space and the beam sequencer holds the next beam's last
+  read, so `sec_ready` waits instead (`make lanes2-queue`, which builds the
+  partition at `LANES` = 2, and `make lanes2-queue-fails`).
+- After one sector lagged the others by two pings, the top streamed nothing
+  until the ping number came round, 16 pings later. A ping now finishes when
+  every sector has delivered its 64 soundings, stored or discarded, and a
+  ping with discarded soundings is dropped and counted once (bench run
+  `late_strobe`).
+- An asynchronous core reset near a clock edge could move the beam tables'
+  pins and overwrite a STEP or SPARE word, which must survive the reset.
+  The core domain's synchronizers now assert the reset at a clock edge
+  (`make reset-edge`, which checks every beam-table pin in the synthesized
+  top, and `make reset-edge-fails`).
+
+The documents also settle ten port and register behaviours that they had
+left open, and the integration notes give the scan ports' shift budget that
+the constraints use (8.0 ns). Both levels were laid out again from the mended RTL (run 26). The
+partition grew by 82 synthesized cells and its outline by 0.48 um in
+width, and the top's own logic by 294 cells, mostly the count of each
+sector's soundings; no ECO was made.
 
 ## Release 2.0
 
@@ -281,11 +320,13 @@ withdrawn-shape count, the scan shift and four-state simulations, the series
 read latency and the memory enables over every bench run, the failing cases
 of the strict antenna check, the read latency and read stages, the memory
 enables, the GDS count, the chain tracing, the hand-off constraints and the
-manifest comparison, `signoff run --early` on both levels, and the handover
-case (`make handover-case handover-case-fails`), and ends with a count of
-passed and failed checks.
-On a clean clone of commit `2089621` with an empty HOME and unbuffered
-Python output it passed 26 of 26 in 799 s.
+manifest comparison, `signoff run --early` on both levels, the handover
+case (`make handover-case handover-case-fails`), the search queue of a
+two-lane partition (`make lanes2-queue lanes2-queue-fails`) and the beam
+tables' pins at a core reset (`make reset-edge reset-edge-fails`), and ends
+with a count of passed and failed checks.
+On a clean clone of commit `bef9dfe` with an empty HOME and unbuffered
+Python output it passed 28 of 28 in 1,422 s, beside run 26's sign-off.
 
 Which check runs where: CI runs the function checks of both configurations
 and the flow up to placement; the layouts, the whole sign-off of each level
@@ -296,7 +337,8 @@ its views for the top, and `make BLOCK=sap_top final` the top. `make signoff`
 rebuilds every level from the checkout, runs the sign-off of `sap_sector`
 and of `sap_top` and then `make own-checks` on both levels (flat timing,
 scan shift, four-state run, strict antenna check, withdrawn shape in the
-GDS, series read latency and stage slack, memory enables, cells by unit,
+GDS, series read latency and stage slack, memory enables, the two-lane
+search queue, the beam tables' pins at a core reset, cells by unit,
 figures, sign-off excerpts, and the hand-off views with their constraint
 check, repeat and comparison, each with its failing case).
 `make signoff RELEASE=1` runs the sign-off at the release bars.
@@ -304,9 +346,9 @@ check, repeat and comparison, each with its failing case).
 their constraints against the project's (`make handoff-sdc-check`),
 `make handoff-repeat` builds them a second time from the same databases and
 compares every file, `make handoff-compare` holds every file to release
-1.1's manifest and fails on a file that differs without a reason in
-doc/handoff/changes-2.0.txt, and `make handoff-record` copies the manifest
-and chain tables into doc/handoff/.
+2.0's manifest (doc/handoff/manifest-2.0.txt) and fails on a file that
+differs without a reason in doc/handoff/changes-2.0.1.txt, and `make
+handoff-record` copies the manifest and chain tables into doc/handoff/.
 `make pictures` writes the layout pictures in doc/figures/, also at 2,000
 pixels with the macros labelled. Both levels' GDS are written without time
 stamps, so a rebuild from the same database gives the same file.
