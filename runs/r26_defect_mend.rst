@@ -128,6 +128,18 @@ run's manifest it finds all 32 files different, each with its reason.
 Not done
 ========
 
-No later run compared this layout's figures with the record it wrote.
+After the record was committed, runs limited to the checks that give the
+recorded figures (``--only lock,design,size,placement,routing,bench,power,
+slack,constrained,exceptions,parasitics,corners,goals,record``, each level
+with its own ``--out``) compared the same build with it:
+
+.. code-block:: text
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PARTIAL sap_sector (not signed off): 14 passed; not run: coverage, mutants, ...
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PARTIAL sap_top (not signed off): 14 passed; not run: coverage, mutants, ...
+
+No whole sign-off has compared the record, since the whole run wrote it.
 Density rules were not run, as before. The bench's twelve runs took 100 s
 in the partition's sign-off, over the sign-off's 40 s note.

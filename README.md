@@ -34,7 +34,12 @@ empty build folder ran `make signoff THREADS=8 SIGNOFF_FLAGS=--record` (run
 check passing and nothing pending, the top's DRC with the kit's extra rules,
 and every own check passed. The run wrote the sign-off record
 (runs/signoff.csv, commit `4999ab7`), so its record check had nothing to
-compare and printed N/A at both levels. The table gives run 26's figures.
+compare and printed N/A at both levels. Runs of the sign-off limited to the
+checks that give the recorded figures (`--only` lock, design, size,
+placement, routing, bench, power, slack, constrained, exceptions,
+parasitics, corners, goals and record) then compared the same build with
+the committed record, and the record check passed at both levels (15 of 15
+items each). The table gives run 26's figures.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -72,7 +77,6 @@ figures are in section Release 1.1 below. Release 2.0 (commit `699f2a5`, run
 
 | Item | State |
 |---|---|
-| sign-off record compared | run 26 wrote runs/signoff.csv; no later run of the same layout compared its figures with it, so the record check has not passed on release 2.0.1 |
 | placed cells | 139,729 logic cells over both levels, 1.62 times the requirements' 86,000 (163,286 in release 1.1); the synthesized partition is 28,167 cells at the smallest `LANES` (specification, section Size) |
 | mutant survivors | three need new bench tests (specification, section Verification), all of the partition's draw (28 of 30, 19 of 20): a lane accumulator's bit 37 inverted, which cancels over exactly 32 accumulations, a shading row gate's clock inverted, which shows only for a write of that row while beams are formed, and `cfg_rvalid` without reset. The top's draw (run 26) left three survivors that change only memory enables, which `make memory-enables` fails |
 | queue stage hold (design review L1) | partly closed: hold is repaired again on the extracted routes at 0.05 ns, but the sign-off's worst hold in the partition is +0.042 ns (run 26), below the segments' 0.05 ns margin; flat timing +0.041 ns |
